@@ -9,8 +9,11 @@ LANE  := build/alder_lane
 TOP   := build/alder_cce
 VIEWS := build/flow/views
 
-LANE_SDC := constraints/alder_lane_func.sdc constraints/alder_lane_common.sdc
-TOP_SDC  := constraints/alder_cce_func.sdc constraints/alder_cce_common.sdc
+LANE_VIEW_STAGE ?= cts
+export LANE_VIEWS_DIR := $(CURDIR)/$(LANE)/views_$(LANE_VIEW_STAGE)
+
+LANE_SDC := constraints/alder_lane_flow.sdc constraints/alder_lane_func.sdc constraints/alder_lane_common.sdc
+TOP_SDC  := constraints/alder_cce_flow.sdc constraints/alder_cce_func.sdc constraints/alder_cce_common.sdc
 
 # A design description and its RTL files: $(call rtl,JSON)
 rtl = $(1) $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1))
@@ -28,8 +31,32 @@ orfs = make --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) \
 stage = $(RUN_STAGE) build/$(1)/$(2).stamp --in $(3) flow/common.tcl flow/$(1)/config.mk $(4) \
           --out build/$(1)/$(2).odb -- $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane abstract-lane \
-        synth-top floorplan-top place-top check-floorplan test-check-floorplan ci-flow
+# Global or detailed routing, which ROUTE_STEP selects: $(call route,LEVEL,STEP,INPUTS)
+route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
+          --in flow/route.tcl flow/common.tcl flow/$(1)/config.mk $(3) \
+          --out build/$(1)/$(if $(filter global,$(2)),groute,route).odb -- $(call orfs,$(1)) run \
+          RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=$(if $(filter global,$(2)),groute,route) \
+          ROUTE_STEP=$(2)
+
+# Final database, netlist and GDS: $(call final,LEVEL,INPUTS)
+final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
+          flow/$(1)/config.mk $(2) --out build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds -- \
+          flow/final.sh $(1)
+
+# The lane's views at each corner, from a stage's database: $(call abstract,STAGE,DIR)
+abstract = mkdir -p $(2) && for corner in slow fast typical; do \
+  $(RUN_STAGE) $(2)/abstract_$$corner.stamp \
+    --in flow/abstract.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/$(1).odb \
+    $(if $(filter route,$(1)),$(LANE)/route.spef) \
+    --out $(2)/alder_lane_$$corner.lib $(2)/alder_lane.lef -- \
+    $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
+      ABSTRACT_DIR=$(CURDIR)/$(2) || exit 1; \
+done
+
+.PHONY: views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
+        abstract-lane-views abstract-lane synth-top floorplan-top place-top cts-top groute-top \
+        route-top final-top handoff signoff check-floorplan test-check-floorplan ci-flow
 
 # -----------------------------------------------------------------------------
 # SRAM views for the flow
@@ -70,46 +97,93 @@ place-lane: floorplan-lane
 cts-lane: place-lane
 	$(call stage,alder_lane,cts,flow/cts.tcl,$(LANE_SDC) $(LANE)/place.odb)
 
-# One script for both routing steps, which ROUTE_STEP selects
 groute-lane: cts-lane
-	$(RUN_STAGE) $(LANE)/groute.stamp \
-	  --in flow/route.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/cts.odb \
-	  --out $(LANE)/groute.odb -- $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl \
-	    RUN_LOG_NAME_STEM=groute ROUTE_STEP=global
+	$(call route,alder_lane,global,$(LANE_SDC) $(LANE)/cts.odb)
 
 route-lane: groute-lane
-	$(RUN_STAGE) $(LANE)/route.stamp \
-	  --in flow/route.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/groute.odb \
-	  --out $(LANE)/route.odb -- $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl \
-	    RUN_LOG_NAME_STEM=route ROUTE_STEP=detailed
+	$(call route,alder_lane,detailed,$(LANE_SDC) $(LANE)/groute.odb)
 
-# One corner a session
-abstract-lane: place-lane
-	for corner in slow fast typical; do \
-	  $(RUN_STAGE) $(LANE)/abstract_$$corner.stamp \
-	    --in flow/abstract.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/place.odb \
-	    --out $(LANE)/alder_lane_$$corner.lib $(LANE)/alder_lane.lef -- \
-	    $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
-	done
+final-lane: route-lane
+	$(call final,alder_lane,$(LANE)/route.odb)
+
+# The top is built on views of the clocked lane, and signed off with views
+# of the routed one; each corner's view is written in a session of its own.
+# The floorplan check takes views of the placed lane (LANE_VIEW_STAGE=place),
+# whose outline and pins are the same.
+abstract-lane-views: $(LANE_VIEW_STAGE)-lane
+	$(call abstract,$(LANE_VIEW_STAGE),$(LANE)/views_$(LANE_VIEW_STAGE))
+
+abstract-lane: final-lane
+	$(call abstract,route,$(LANE))
 
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 TOP_VIEWS  := $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).lef
-LANE_VIEWS := $(LANE)/alder_lane.lef $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib
+LANE_VIEWS := $(addprefix $(LANE_VIEWS_DIR)/,alder_lane.lef alder_lane_slow.lib alder_lane_fast.lib)
 
 synth-top: views
 	mkdir -p $(TOP)
 	$(RUN_STAGE) $(TOP)/synth.stamp --in flow/synth.sh flow/alder_cce/config.mk flow/alder_cce/canonicalize.tcl $(TOP_SDC) $(TOP_VIEWS) $(call rtl,design.json) \
 	  --out $(TOP)/synth.v -- flow/synth.sh alder_cce
 
-floorplan-top: synth-top abstract-lane
+floorplan-top: synth-top abstract-lane-views
 	$(call stage,alder_cce,floorplan,flow/alder_cce/floorplan.tcl,$(TOP)/synth.v $(TOP_VIEWS) $(LANE_VIEWS))
 	$(call stage,alder_cce,pdn,flow/alder_cce/pdn.tcl,$(TOP_SDC) $(TOP)/floorplan.odb $(LANE_VIEWS))
 
 place-top: floorplan-top
 	$(call stage,alder_cce,place,flow/place.tcl,$(TOP_SDC) $(TOP)/pdn.odb $(TOP_VIEWS) $(LANE_VIEWS))
+
+cts-top: place-top
+	$(call stage,alder_cce,cts,flow/cts.tcl,$(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))
+
+groute-top: cts-top
+	$(call route,alder_cce,global,$(TOP_SDC) $(TOP)/cts.odb $(TOP_VIEWS) $(LANE_VIEWS))
+
+route-top: groute-top
+	$(call route,alder_cce,detailed,$(TOP_SDC) $(TOP)/groute.odb $(TOP_VIEWS) $(LANE_VIEWS))
+
+# The merged GDS holds the lane's routed layout
+final-top: route-top final-lane
+	$(call final,alder_cce,$(TOP)/route.odb $(LANE)/final.gds)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level. The
+# top's own views are timed with the routed lane's.
+HANDOFF := build/handoff
+
+handoff: final-top abstract-lane
+	mkdir -p $(HANDOFF)/alder_lane $(HANDOFF)/alder_cce/views
+	for corner in slow fast typical; do \
+	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
+	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/route.odb \
+	      $(TOP)/route.spef $(LANE)/alder_lane_$$corner.lib \
+	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
+	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=route \
+	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
+	done
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/route.spef $(LANE)/alder_lane.lef \
+	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
+	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/route.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks of the assembly
+SIGNOFF := build/signoff
+
+signoff: handoff
+	signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane
+	signoff run signoff/alder_cce.toml -j $(THREADS) --out $(SIGNOFF)/alder_cce
+	bash tests/scan/run_scan_shift.sh
+	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh timing
+	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh insertion
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -133,7 +207,7 @@ CI := build/ci
 .PHONY: test test-model test-unit test-function test-early
 
 test: test-model test-unit
-	$(MAKE) --no-print-directory -j2 test-function test-early
+	$(MAKE) --no-print-directory -j2 test-function test-early LANE_VIEW_STAGE=place
 
 test-model:
 	python3 tests/gen_cases.py --check
@@ -148,8 +222,8 @@ test-unit:
 # The lane is tested where it stands, by the top's bench
 test-function:
 	mkdir -p $(CI)
-	signoff run signoff/alder_lane.toml -j 6 --only lock,design,bench,mutants --out $(CI)/lane_function
-	signoff run signoff/alder_cce.toml -j 6 --only lock,design,bench,mutants --out $(CI)/cce_function
+	signoff run signoff/alder_lane.toml -j 6 --only lock,design,bench,mutants,coverage --out $(CI)/lane_function
+	signoff run signoff/alder_cce.toml -j 6 --only lock,design,bench,mutants,coverage --out $(CI)/cce_function
 
 test-early: ci-flow
 	signoff run signoff/alder_lane.toml --early $(LANE)/place.odb --out $(CI)/lane_early

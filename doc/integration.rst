@@ -175,46 +175,12 @@ that the top can cross the lane on met5.
 4.1 Outline
 -----------
 
-The banks form a block on the west in two columns, the band of top logic
-lies east of them, and the four lanes stand against the east core edge.
-Strips of top rows run along the north and south edges. The outline is
-derived below from the lane's LEF and the bank size (683.10 x 416.54 um).
-
-========================================= ===================
-West to east                              Width
-========================================= ===================
-Die margin                                10.12 um
-Strip under a placement blockage          20.00 um
-Outer bank column (banks 4 to 7)          683.10 um
-Channel                                   60.00 um
-Inner bank column (banks 0 to 3)          683.10 um
-Band of top logic, rounded to 0.92 um     300.88 um
-Lane                                      1,433.36 um
-Die margin                                10.00 um
-Die width                                 3,200.56 um
-========================================= ===================
-
-========================================= ===================
-South to north                            Height
-========================================= ===================
-Die margin, to the row grid               10.88 um
-South strip of top rows                   62.56 um
-Lane stack, 3 x 598.40 + 558.40           2,353.60 um
-North strip of top rows                   61.76 um
-Die margin                                10.00 um
-Die height                                2,498.80 um
-========================================= ===================
-
-The aspect is 1.28, within the limit of 1.4. The core holds 7.88 mm2, of
-which the banks take 2.28 mm2, the lanes 3.20 mm2 and the west strip
-0.05 mm2. The top's own cells (21,563 at first synthesis, 21,581 at the
-latest, 211,500 um2 with scan flops) fill about 9% of the 2.35 mm2 that
-remain, so the outline is set by the macros and not by the top logic.
-
-The lane's height is the free figure. With the 777,600 um2 core that the
-lane needs, a lane of the banks' pitch (about 436 um high) would be about
-1,830 um wide and the top's aspect about 1.78. A height of 558.40 um gives the
-aspect above.
+The outlines of the lane and the top, and their derivation, are given in the
+Alder-CCE specification, section 10. The flow computes them from the lane's
+cell area after scan replacement, the bank's LEF and the settings
+``BAND_WIDTH``, ``SRAM_SPACING``, ``LANE_CHANNEL``, ``STRIP_HEIGHT`` and
+``WEST_KEEPOUT`` of the top's flow configuration, so a change in the lane's
+area moves the top's east edge.
 
 4.2 Banks and lanes
 -------------------

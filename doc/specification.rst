@@ -386,16 +386,71 @@ lane is timed there. Clock gates are
 10 Floorplan and budgets
 ========================
 
-The top is a rectangle of 3,200.56 by 2,498.80 um (aspect 1.28). The eight
-banks stand on the west in two columns, mirrored so that their port-0
-controls face east, with 60 um between macros and a 20 um strip under a
-placement blockage at the west edge. A band of top logic about 300 um wide
-lies east of them and holds the crossbar, the bank registers and the
-sequencer. The four lanes, each 1,433.36 by 558.40 um at 50% utilization,
-stand against the east edge with lane k facing bank k and 40 um channels
-between them. Strips of top rows about 60 um high run along the north and
-south edges. The derivation of each size is given in the Alder-CCE
-integration notes, section 4.
+10.1 Lane outline
+-----------------
+
+The lane is a rectangle 558.40 um high, on the row grid (2.72 um) with a
+5.44 um margin, so that its core holds 201 rows. Its core width follows from
+the area of its standard cells after scan replacement at 50% utilization,
+rounded up to two placement sites (0.92 um).
+
+========================================= ===================
+Lane                                      Size
+========================================= ===================
+Cell area with scan flops                 386,040 um2
+Core area at 50% utilization              772,080 um2
+Core height, 201 rows                     546.72 um
+Core width                                1,412.20 um
+Die                                       1,423.24 x 558.40 um
+========================================= ===================
+
+The height is the free figure. A lane of the banks' pitch (about 436 um)
+would be about 1,780 um wide and the top's aspect about 1.8, above the
+limit of 1.4.
+
+10.2 Top outline
+----------------
+
+The eight banks (683.10 x 416.54 um each) stand on the west in two columns,
+mirrored so that their port-0 controls face east, with 60 um between the
+columns and a 20 um strip under a placement blockage at the west edge. A band
+of top logic 300 um wide lies east of them and holds the crossbar, the bank
+registers and the sequencer. The four lanes stand against the east edge
+with lane k facing bank k and 40 um channels between them. Strips of top
+rows 60 um high run along the north and south edges. The outline is summed
+below, with each figure rounded up to the row or site grid.
+
+========================================= ===================
+West to east                              Width
+========================================= ===================
+Die margin                                10.12 um
+Strip under a placement blockage          20.00 um
+Outer bank column (banks 4 to 7)          683.10 um
+Channel                                   60.00 um
+Inner bank column (banks 0 to 3)          683.10 um
+Band of top logic                         300.88 um
+Lane                                      1,423.24 um
+Die margin                                10.00 um
+Die width                                 3,190.44 um
+========================================= ===================
+
+========================================= ===================
+South to north                            Height
+========================================= ===================
+Die margin                                10.88 um
+South strip of top rows                   62.56 um
+Lane stack, 3 x 598.40 + 558.40           2,353.60 um
+North strip of top rows                   61.76 um
+Die margin                                10.00 um
+Die height                                2,498.80 um
+========================================= ===================
+
+The die is 3,190.44 by 2,498.80 um (7.97 mm2), with an aspect of 1.28. The
+top's own cells fill about a tenth of the core area that the macros leave,
+so the outline is set by the lanes and the banks.
+
+10.3 Budgets and clock
+----------------------
 
 Every lane port is registered beside its pin, so each lane path to or from
 the top has one short end. The lane's inputs are budgeted to arrive 6.1 ns
@@ -405,6 +460,6 @@ banks 8.3 ns. The split is derived in the integration notes, section 2.4.
 The top's port budgets are the requirement's: 4.9 ns on the west port,
 6.1 ns on the east port and 6.7 ns on the register port.
 
-The clock enters on the north edge above the band. Clock trees are built in
-the next round, within the 6.0 ns insertion limit at every flip-flop and
-macro clock pin.
+The clock enters on the north edge above the band. Clock insertion must stay
+within 6.0 ns at every flip-flop and macro clock pin of both levels, at
+every corner.

@@ -11,7 +11,15 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db [stage_file place.odb]
+# The view comes from the placed, clocked or routed database
+set source $::env(ABSTRACT_STAGE)
+if {$source ni {place cts route}} {
+  error "ABSTRACT_STAGE is $source, not place, cts or route"
+}
+read_db [stage_file $source.odb]
+if {$source ne "place"} {
+  set ::clock_tree_built 1
+}
 
 # The model would count the SDC's port driver into every arc, and OpenSTA
 # can't take a driving cell back, so the SDC is read without it.
@@ -22,34 +30,40 @@ rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set model [stage_file $::env(DESIGN_NAME)_$corner.lib]
+if {$source eq "route"} {
+  read_spef [stage_file route.spef]
+} else {
+  estimate_parasitics -placement
+}
+set model [file join $::env(ABSTRACT_DIR) $::env(DESIGN_NAME)_$corner.lib]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $model
 
 # Before the block's clock tree is built its arcs are timed with ideal clocks,
 # but the model's clock tree path is measured over the unbuffered clock nets
 # (28 ns at ss), which the top would take off every output arc. It is set to
 # zero until the tree exists.
-set file [open $model]
-set text [read $file]
-close $file
-set pattern {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
-if {[regsub -all $pattern $text {\10.00000\20.00000\3} text] != 1} {
-  error "no single clock tree path in $model"
+if {$source eq "place"} {
+  set file [open $model]
+  set text [read $file]
+  close $file
+  set pattern {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+  if {[regsub -all $pattern $text {\10.00000\20.00000\3} text] != 1} {
+    error "no single clock tree path in $model"
+  }
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
 }
-set file [open $model w]
-puts -nonewline $file $text
-close $file
 
 # -----------------------------------------------------------------------------
 # Abstract LEF
 # -----------------------------------------------------------------------------
 # OpenROAD's abstract has no antenna figures, so every input gets a gate area
 # and the top repairs its nets into the block. Each session writes the same LEF.
-set plain [stage_file $::env(DESIGN_NAME)_plain.lef]
+set plain [file join $::env(ABSTRACT_DIR) $::env(DESIGN_NAME)_plain.lef]
 write_abstract_lef -bloat_occupied_layers $plain
 set source [open $plain]
-set lef [open [stage_file $::env(DESIGN_NAME).lef] w]
+set lef [open [file join $::env(ABSTRACT_DIR) $::env(DESIGN_NAME).lef] w]
 set inputs 0
 while {[gets $source line] >= 0} {
   puts $lef $line

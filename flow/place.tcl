@@ -11,11 +11,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
-# buffer_ports passes over inputs under case analysis, so scan_enable is
-# freed while the buffers go in.
-unset_case_analysis [get_ports scan_enable]
+# The flow's SDC leaves scan_enable free, so every input gets its buffer
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-set_case_analysis 0 [get_ports scan_enable]
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -23,8 +20,17 @@ set_case_analysis 0 [get_ports scan_enable]
 # conb_1 beside some cells breaks npc.2 in the kit's deck
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
-estimate_parasitics -placement
 write_stage global
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Stitched by the flops' global placement, before repair, so that the chains'
+# nets are repaired with the rest
+source [file join [file dirname [info script]] scan.tcl]
+lassign [scan::ends_by_name $::env(SCAN_HEAD) $::env(SCAN_TAIL) $::env(SCAN_CHAINS)] heads tails
+scan::stitch $heads $tails [stage_file scan_chains.txt]
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Repair and legalization

@@ -437,8 +437,8 @@ module alder_cce (
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
-  // Chains 2+2k and 3+2k run through lane k. Chains 0 and 1 belong to the
-  // top and are tied low until scan insertion connects them.
+  // Chains 2+2k and 3+2k run through lane k; chains 0 and 1 belong to the
+  // top.
 
   alder_tie #(
     .WIDTH (2),
@@ -649,17 +649,22 @@ module alder_cce (
   );
 
   // --------------------------------------------------------------------------
-  // Scan outputs
+  // Scan ports
   // --------------------------------------------------------------------------
-  // The lanes' chain inputs and outputs are gated by scan_enable, so that
-  // scan_out is 0 in func and the case analysis there cuts the paths
-  // between the south pins and the lanes.
-  alder_tie #(
-    .WIDTH (2),
-    .VALUE (2'b00)
-  ) u_scan_tie (
-    .value (scan_out[1:0])
-  );
+  // Chains 0 and 1 run through the top: each begins at a head register and
+  // ends at a tail register, and layout stitches the top's flops between
+  // them. The lanes' chain inputs and outputs, and the top's, are gated by
+  // scan_enable, so that scan_out is 0 in func and the case analysis there
+  // cuts the paths between the south pins and the chains.
+  logic [1:0] scan_head;
+  logic [1:0] scan_tail;
+
+  always_ff @(posedge clk) begin
+    scan_head <= scan_in[1:0] & {2{scan_enable}};
+    scan_tail <= scan_head;
+  end
+
+  assign scan_out[1:0] = scan_tail & {2{scan_enable}};
 
   assign lane_scan_in[9:2] = scan_in[9:2] & {8{scan_enable}};
   assign scan_out[9:2] = lane_scan_out[9:2] & {8{scan_enable}};

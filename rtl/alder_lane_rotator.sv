@@ -336,10 +336,13 @@ module alder_lane_rotator #(
       assign total = start + feed_sum[0] + feed_carry[0];
     end
 
+    // Loaded every cycle, with no enable: the enable's mux in front of the
+    // scan flop cost the accumulate about 0.5 ns at ss. Between operations
+    // the products are zero, and the first product cycle of an operation
+    // starts from the preload, so only the value after an operation's last
+    // product cycle is read, in the cycle that sum_valid marks.
     always_ff @(posedge clk) begin
-      if (product_valid) begin
-        sum[o] <= total;
-      end
+      sum[o] <= total;
     end
   end
 
@@ -382,12 +385,18 @@ module alder_lane_rotator #(
     end
   end
 
+  // The pair sums have no enable either, for the same reason: they are read
+  // only in the cycle that combined_valid marks, by the result registers and
+  // by the inner product accumulator (inner_valid).
+  always_ff @(posedge clk) begin
+    combined[0] <= sum[0];
+    combined[1] <= sum[1];
+    combined[2] <= sum_rotate ? sum[2] : sum[0] + sum[1];
+    combined[3] <= sum_rotate ? sum[3] : sum[2] + sum[3];
+  end
+
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      combined[0] <= sum[0];
-      combined[1] <= sum[1];
-      combined[2] <= sum_rotate ? sum[2] : sum[0] + sum[1];
-      combined[3] <= sum_rotate ? sum[3] : sum[2] + sum[3];
       combined_rotate <= sum_rotate;
       combined_scale <= sum_scale;
       combined_whiten <= sum_whiten;

@@ -31,7 +31,7 @@ lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # same ports and timing as the kit's model, which prints every access
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# Views of the placed lane, until the lane is routed
+# Views of the routed lane, one corner a session
 [[macro]]
 name = "alder_lane"
 lef  = "build/alder_lane/alder_lane.lef"

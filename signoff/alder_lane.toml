@@ -58,3 +58,9 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops take their scan twins after synthesis, and the chains are stitched in layout"
+
+# Lockup latches where a chain passes between clock branches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between scan flops on different clock branches, transparent while the launching clock is low; they pass data only with scan_enable at 1"

@@ -18,8 +18,13 @@ export LEVEL_DIR   = $(PROJECT)/build/alder_cce
 # -----------------------------------------------------------------------------
 # Run-time copies: the SRAM's Liberty without its 0.04 ns pin limit, and LEFs
 # with antenna gate areas on every input.
-export ADDITIONAL_LEFS = $(VIEWS)/$(SRAM).lef $(LANE)/alder_lane.lef
+# The lane's views come from its clocked database (the Makefile's
+# LANE_VIEW_STAGE), and its layout from the routed one.
+LANE_VIEWS_DIR ?= $(LANE)/views_cts
+export ADDITIONAL_LEFS = $(VIEWS)/$(SRAM).lef $(LANE_VIEWS_DIR)/alder_lane.lef
 export ADDITIONAL_LIBS = $(VIEWS)/$(SRAM).lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+                         $(LANE)/final.gds
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -28,7 +33,7 @@ export ADDITIONAL_LIBS = $(VIEWS)/$(SRAM).lib
 DESIGN_JSON := $(PROJECT)/design.json
 export VERILOG_FILES      = $(addprefix $(PROJECT)/,$(shell $(PYTHON3) -c \
   'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON)))
-export SDC_FILE           = $(PROJECT)/constraints/alder_cce_func.sdc
+export SDC_FILE           = $(PROJECT)/constraints/alder_cce_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_BLACKBOXES   = alder_lane
@@ -44,9 +49,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 12200
 # Timing corners
 # -----------------------------------------------------------------------------
 export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM).lib $(LANE)/alder_lane_slow.lib
-export FAST_LIB_FILES    = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/$(SRAM).lib $(LANE)/alder_lane_fast.lib
-export TYPICAL_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS)/$(SRAM).lib $(LANE)/alder_lane_typical.lib
+export SLOW_LIB_FILES    = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM).lib $(LANE_VIEWS_DIR)/alder_lane_slow.lib
+export FAST_LIB_FILES    = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/$(SRAM).lib $(LANE_VIEWS_DIR)/alder_lane_fast.lib
+export TYPICAL_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS)/$(SRAM).lib $(LANE_VIEWS_DIR)/alder_lane_typical.lib
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -72,3 +77,13 @@ export PLACE_DENSITY = 0.60
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains 0 and 1, from the head registers scan_head to the tail registers
+# scan_tail (flow/scan.tcl); the lanes carry chains 2 to 9. %d is the
+# chain's number.
+export SCAN_CHAINS = 2
+export SCAN_HEAD   = scan_head\[%d\]*
+export SCAN_TAIL   = scan_tail\[%d\]*

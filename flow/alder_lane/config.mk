@@ -17,7 +17,7 @@ export LEVEL_DIR   = $(PROJECT)/build/alder_lane
 DESIGN_JSON := $(PROJECT)/designs/alder_lane.json
 export VERILOG_FILES      = $(addprefix $(PROJECT)/,$(shell $(PYTHON3) -c \
   'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON)))
-export SDC_FILE           = $(PROJECT)/constraints/alder_lane_func.sdc
+export SDC_FILE           = $(PROJECT)/constraints/alder_lane_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ADDER_MAP_FILE    :=
@@ -61,3 +61,12 @@ export PLACE_DENSITY = 0.60
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Two chains, from the head registers scan_in_q to the tail registers
+# scan_out (flow/scan.tcl); %d is the chain's number
+export SCAN_CHAINS = 2
+export SCAN_HEAD   = scan_in_q\[%d\]*
+export SCAN_TAIL   = scan_out\[%d\]*

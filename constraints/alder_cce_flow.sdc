@@ -1,0 +1,51 @@
+# =============================================================================
+# alder_cce_flow.sdc : top constraints of the flow
+# =============================================================================
+# The func mode's clock and port budgets with scan_enable left free, so that
+# the flow times and repairs the shift paths (hold above all) together with
+# func. The sign-off modes func and shift hold scan_enable by case analysis.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk -period 12.2 [get_ports clk]
+set_clock_uncertainty -setup 0.37 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+source [file join [file dirname [info script]] alder_cce_common.sdc]
+
+# -----------------------------------------------------------------------------
+# West port
+# -----------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 4.9 [get_ports in_* -filter "direction == input"]
+set_input_delay  {*}$outside -min 0.0 [get_ports in_* -filter "direction == input"]
+set_output_delay {*}$outside -max 4.9 [get_ports in_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports in_* -filter "direction == output"]
+
+# -----------------------------------------------------------------------------
+# East port
+# -----------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 6.1 [get_ports out_* -filter "direction == input"]
+set_input_delay  {*}$outside -min 0.0 [get_ports out_* -filter "direction == input"]
+set_output_delay {*}$outside -max 6.1 [get_ports out_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports out_* -filter "direction == output"]
+
+# -----------------------------------------------------------------------------
+# North port and reset
+# -----------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 6.7 [get_ports {reg_* rst_n} -filter "direction == input"]
+set_input_delay  {*}$outside -min 0.0 [get_ports {reg_* rst_n} -filter "direction == input"]
+set_output_delay {*}$outside -max 6.7 [get_ports reg_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports reg_* -filter "direction == output"]
+
+# -----------------------------------------------------------------------------
+# Scan port
+# -----------------------------------------------------------------------------
+# Timed here at the func clock, so each scan port has 2.0 ns outside: the
+# chains' own registers sit at the pins, and the lanes' chain outputs leave
+# through a gate after the lanes' insertion delay. The sign-off modes give
+# 10.0 ns (func, where the ports are held idle, and shift at 50 ns).
+set_input_delay  {*}$outside -max 2.0 [get_ports scan_* -filter "direction == input"]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_* -filter "direction == input"]
+set_output_delay {*}$outside -max 2.0 [get_ports scan_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_* -filter "direction == output"]
