@@ -2,7 +2,10 @@
 # Makefile : Alder-CCE physical flow
 # =============================================================================
 
-THREADS ?= 8
+# Placement and routing repeat exactly only at one thread count, and every
+# stage reruns when the count changes, so it is fixed here. Two levels' runs
+# side by side take 12 of the machine's 15 cores.
+THREADS := 6
 export THREADS
 
 LANE  := build/alder_lane

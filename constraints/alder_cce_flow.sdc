@@ -3,7 +3,8 @@
 # =============================================================================
 # The func mode's clock and port budgets with scan_enable left free, so that
 # the flow times and repairs the shift paths (hold above all) together with
-# func. The sign-off modes func and shift hold scan_enable by case analysis.
+# func. The sign-off modes func and shift hold scan_enable by case analysis,
+# and time the scan ports as their own SDCs give.
 
 # -----------------------------------------------------------------------------
 # Clock

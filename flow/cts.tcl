@@ -114,60 +114,6 @@ proc port_delay_chain {} {
   }
 }
 
-# A register that misses setup, whose own paths have time to spare, gets its
-# clock pin behind a delay buffer of its own. Hold at every corner must keep
-# more than the buffer's delay at that corner. The candidates are collected
-# first, since an edit invalidates the timer's path objects.
-proc delay_late_captures {cell launch_spare hold_spare} {
-  set candidates {}
-  set path_ends [find_timing_paths -path_delay max -scenes slow \
-    -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
-  foreach path_end $path_ends {
-    set clock_path [$path_end target_clk_path]
-    if {$clock_path eq "NULL" || ![$path_end is_check]} {
-      continue
-    }
-    set clock_pin [$clock_path pin]
-    lappend candidates [list $clock_pin [sta::time_sta_ui [$path_end slack]]]
-  }
-
-  set chosen {}
-  foreach candidate $candidates {
-    lassign $candidate clock_pin slack
-    set register [$clock_pin instance]
-    set launch [find_timing_paths -path_delay max -scenes slow -from $register]
-    if {[llength $launch] && [sta::time_sta_ui [[lindex $launch 0] slack]] < $launch_spare} {
-      continue
-    }
-    set hold [find_timing_paths -path_delay min -to $register]
-    if {[llength $hold] && [sta::time_sta_ui [[lindex $hold 0] slack]] < $hold_spare} {
-      continue
-    }
-    lappend chosen [list [sta::sta_to_db_pin $clock_pin] [get_full_name $register] $slack]
-  }
-
-  # insert_buffer crashes on a clock pin here, so the buffer is wired in odb
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set count 0
-  foreach item $chosen {
-    lassign $item iterm name slack
-    set buffer [odb::dbInst_create $block $master capture_delay_$count]
-    set net [odb::dbNet_create $block capture_clock_$count]
-    $net setSigType CLOCK
-    set source [$iterm getNet]
-    $iterm disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "delayed clock: %s, setup slack %.3f ns" $name $slack]
-    incr count
-  }
-  puts "delayed clock: $count registers"
-}
-
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -233,13 +179,6 @@ timing_figures [stage_file cts_before_repair.rpt]
 
 set setup_margin 0.05
 set hold_margin  0.05
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-
-# What repair leaves is the rotator's 35-bit accumulate, into registers
-# clocked about 0.4 ns before the ones that launch it. A clock delay buffer
-# (about 0.3 ns at ss and 0.12 ns at ff) moves the capture later.
-delay_late_captures sky130_fd_sc_hd__clkdlybuf4s25_1 1.5 0.3
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
