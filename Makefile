@@ -41,6 +41,9 @@ route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
           RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=$(if $(filter global,$(2)),groute,route) \
           ROUTE_STEP=$(2)
 
+# Timing repair on the routed database: $(call eco,LEVEL,INPUTS)
+eco = $(call stage,$(1),eco,flow/eco.tcl,$(2))
+
 # Final database, netlist and GDS: $(call final,LEVEL,INPUTS)
 final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
           flow/$(1)/config.mk $(2) --out build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds -- \
@@ -50,7 +53,7 @@ final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl fl
 abstract = mkdir -p $(2) && for corner in slow fast typical; do \
   $(RUN_STAGE) $(2)/abstract_$$corner.stamp \
     --in flow/abstract.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/$(1).odb \
-    $(if $(filter route,$(1)),$(LANE)/route.spef) \
+    $(if $(filter eco,$(1)),$(LANE)/eco.spef) \
     --out $(2)/alder_lane_$$corner.lib $(2)/alder_lane.lef -- \
     $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
       RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
@@ -59,7 +62,7 @@ done
 
 .PHONY: views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
         abstract-lane-views abstract-lane synth-top floorplan-top place-top cts-top groute-top \
-        route-top final-top handoff signoff check-floorplan test-check-floorplan ci-flow
+        route-top eco-lane eco-top final-top handoff signoff check-floorplan test-check-floorplan ci-flow
 
 # -----------------------------------------------------------------------------
 # SRAM views for the flow
@@ -106,8 +109,11 @@ groute-lane: cts-lane
 route-lane: groute-lane
 	$(call route,alder_lane,detailed,$(LANE_SDC) $(LANE)/groute.odb)
 
-final-lane: route-lane
-	$(call final,alder_lane,$(LANE)/route.odb)
+eco-lane: route-lane
+	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
+
+final-lane: eco-lane
+	$(call final,alder_lane,$(LANE)/eco.odb)
 
 # The top is built on views of the clocked lane, and signed off with views
 # of the routed one; each corner's view is written in a session of its own.
@@ -117,7 +123,7 @@ abstract-lane-views: $(LANE_VIEW_STAGE)-lane
 	$(call abstract,$(LANE_VIEW_STAGE),$(LANE)/views_$(LANE_VIEW_STAGE))
 
 abstract-lane: final-lane
-	$(call abstract,route,$(LANE))
+	$(call abstract,eco,$(LANE))
 
 # -----------------------------------------------------------------------------
 # Top
@@ -146,9 +152,12 @@ groute-top: cts-top
 route-top: groute-top
 	$(call route,alder_cce,detailed,$(TOP_SDC) $(TOP)/groute.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
+eco-top: route-top
+	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS))
+
 # The merged GDS holds the lane's routed layout
-final-top: route-top final-lane
-	$(call final,alder_cce,$(TOP)/route.odb $(LANE)/final.gds)
+final-top: eco-top final-lane
+	$(call final,alder_cce,$(TOP)/eco.odb $(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -161,17 +170,17 @@ handoff: final-top abstract-lane
 	mkdir -p $(HANDOFF)/alder_lane $(HANDOFF)/alder_cce/views
 	for corner in slow fast typical; do \
 	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
-	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/route.odb \
-	      $(TOP)/route.spef $(LANE)/alder_lane_$$corner.lib \
+	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/eco.odb \
+	      $(TOP)/eco.spef $(LANE)/alder_lane_$$corner.lib \
 	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
 	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=route \
+	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=eco \
 	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
 	done
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/route.spef $(LANE)/alder_lane.lef \
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/eco.spef $(LANE)/alder_lane.lef \
 	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/route.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/eco.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
 
 # -----------------------------------------------------------------------------

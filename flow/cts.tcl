@@ -114,6 +114,85 @@ proc port_delay_chain {} {
   }
 }
 
+# Clock pins of hardened blocks, which carry their own tree, leave the clock
+# net before the tree is built, so that the builder does not balance them
+# with the registers.
+proc detach_block_clocks {master_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  if {![llength $pins]} {
+    error "no instance of $master_name"
+  }
+  return $pins
+}
+
+# Each block's clock pin gets a chain of its own from a root buffer beside
+# the clock port, at most spacing um between stages: down from the root, then
+# across to the pin. The blocks' own trees then start about 3.5 ns earlier
+# than the registers' tree ends at ss.
+proc attach_block_clocks {pins cell spacing} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set x0 [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set y0 [expr {[um [$port_box yMin]] - 10.0}]
+
+  set count 0
+  set root [odb::dbInst_create $block $master early_clock_root]
+  set root_net [odb::dbNet_create $block early_clock_root_net]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  $root setLocation [dbu $x0] [dbu $y0]
+  $root setPlacementStatus PLACED
+
+  set index 0
+  foreach item $pins {
+    lassign $item iterm old_net
+    set box [$iterm getBBox]
+    set x1 [expr {[um [$box xMin]] - 10.0}]
+    set y1 [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set length [expr {abs($y0 - $y1) + abs($x1 - $x0)}]
+    set stages [expr {int(ceil($length / $spacing))}]
+    set net $root_net
+    for {set k 1} {$k <= $stages} {incr k} {
+      # position along the L-shaped path
+      set along [expr {$length * $k / $stages}]
+      if {$along <= abs($y0 - $y1)} {
+        set x $x0
+        set y [expr {$y0 - $along}]
+      } else {
+        set x [expr {$x0 + ($along - abs($y0 - $y1)) * ($x1 > $x0 ? 1 : -1)}]
+        set y $y1
+      }
+      set buffer [odb::dbInst_create $block $master early_clock_${index}_$k]
+      set out [odb::dbNet_create $block early_clock_net_${index}_$k]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      $buffer setLocation [dbu $x] [dbu $y]
+      $buffer setPlacementStatus PLACED
+      set net $out
+      incr count
+    }
+    $iterm connect $net
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+    puts [format "early clock: %s, %.0f um in %d stages" [[$iterm getInst] getName] $length $stages]
+    incr index
+  }
+  puts "early clock: [expr {$count + 1}] buffers"
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -131,8 +210,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set root_buffer sky130_fd_sc_hd__clkbuf_16
 set buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 repair_clock_inverters
+set early_blocks [env_list CTS_EARLY_BLOCK]
+if {[llength $early_blocks]} {
+  set detached [detach_block_clocks $early_blocks]
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $root_buffer -buf_list $buffers
+if {[llength $early_blocks]} {
+  attach_block_clocks $detached $root_buffer 400.0
+}
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -147,13 +233,20 @@ clock_figures tree $clock_report
 # The builder balances the few ungated registers on the port's own net
 # against the latest gated leaf, by a chain of delay buffers, which leaves
 # them about 0.6 ns after the mean arrival at ss. Sign-off holds port
-# registers within 0.3 ns of the mean, so buffers come off the chain, one at
-# a time, while that brings them closer.
+# registers within 0.3 ns of the mean, or 0.5 ns in a level with macros, so
+# buffers come off the chain, one at a time, while that brings them closer.
+set port_target 0.25
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set port_target 0.45
+    break
+  }
+}
 set port_pins [port_register_pins]
 set offset [port_register_offset $port_pins]
-puts [format "port registers: %d, %.3f ns from the mean" [llength $port_pins] $offset]
+puts [format "port registers: %d, %.3f ns from the mean, target %.2f ns" [llength $port_pins] $offset $port_target]
 foreach buffer [lreverse [port_delay_chain]] {
-  if {$offset <= 0.25} {
+  if {$offset <= $port_target} {
     break
   }
   remove_buffers $buffer

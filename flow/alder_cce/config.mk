@@ -87,3 +87,10 @@ export MAX_ROUTING_LAYER = met5
 export SCAN_CHAINS = 2
 export SCAN_HEAD   = scan_head\[%d\]*
 export SCAN_TAIL   = scan_tail\[%d\]*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The lanes' clock pins get early chains of their own (flow/cts.tcl), since
+# each lane's own tree takes about 3.5 ns at ss.
+export CTS_EARLY_BLOCK = alder_lane

@@ -1,0 +1,126 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed database
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+proc timing_figures {report} {
+  report_checks -path_delay max -scenes slow -group_path_count 3 \
+    -fields {fanout capacitance slew} -digits 3 > $report
+  foreach scene $::env(CORNERS) {
+    report_checks -path_delay min -scenes $scene -group_path_count 3 \
+      -fields {fanout capacitance slew} -digits 3 >> $report
+  }
+  set lines [list [format "setup slow: WNS %.3f ns, TNS %.3f ns" \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]]
+  foreach scene $::env(CORNERS) {
+    lappend lines [format "hold %s: WNS %.3f ns, TNS %.3f ns" $scene \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+  set file [open $report a]
+  foreach line $lines {
+    puts $file $line
+    puts "[file tail $report]: $line"
+  }
+  close $file
+}
+
+# Master and location of every instance, to find what an edit touched
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_stage route
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene [stage_file route.spef]
+}
+timing_figures [stage_file eco_before.rpt]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Cells already placed are locked, so that only new and resized ones move
+# when the changes are legalized.
+set before [placement_state]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed are rerouted
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
+set diode sky130_fd_sc_hd__diode_2
+if {[check_antennas]} {
+  repair_antennas $diode -iterations 3
+  global_connect
+  detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
+}
+check_antennas -report_file [stage_file eco_antennas.rpt]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_stage eco
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file eco.spef]
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene [stage_file eco.spef]
+}
+timing_figures [stage_file eco_timing.rpt]
