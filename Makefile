@@ -98,7 +98,7 @@ floorplan-lane: synth-lane
 	$(call stage,alder_lane,pdn,flow/alder_lane/pdn.tcl,$(LANE_SDC) $(LANE)/floorplan.odb)
 
 place-lane: floorplan-lane
-	$(call stage,alder_lane,place,flow/place.tcl,$(LANE_SDC) $(LANE)/pdn.odb)
+	$(call stage,alder_lane,place,flow/place.tcl,flow/scan.tcl $(LANE_SDC) $(LANE)/pdn.odb)
 
 cts-lane: place-lane
 	$(call stage,alder_lane,cts,flow/cts.tcl,$(LANE_SDC) $(LANE)/place.odb)
@@ -141,7 +141,7 @@ floorplan-top: synth-top abstract-lane-views
 	$(call stage,alder_cce,pdn,flow/alder_cce/pdn.tcl,$(TOP_SDC) $(TOP)/floorplan.odb $(LANE_VIEWS))
 
 place-top: floorplan-top
-	$(call stage,alder_cce,place,flow/place.tcl,$(TOP_SDC) $(TOP)/pdn.odb $(TOP_VIEWS) $(LANE_VIEWS))
+	$(call stage,alder_cce,place,flow/place.tcl,flow/scan.tcl $(TOP_SDC) $(TOP)/pdn.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 cts-top: place-top
 	$(call stage,alder_cce,cts,flow/cts.tcl,$(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))

@@ -341,7 +341,7 @@ foreach inst $cells {
   }
 }
 result scan [expr {$scan && ![llength $plain] && ![llength $open_scan]}] \
-  [format "%d scan flops, %d plain flops%s%s; chains not yet stitched" $scan [llength $plain] \
+  [format "%d scan flops, %d plain flops%s%s" $scan [llength $plain] \
     [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] \
     [expr {[llength $open_scan] ? ", unconnected [lrange $open_scan 0 4]" : ""}]]
 

@@ -135,8 +135,9 @@ proc detach_block_clocks {master_name} {
 
 # Each block's clock pin gets a chain of its own from a root buffer beside
 # the clock port, at most spacing um between stages: down from the root, then
-# across to the pin. The blocks' own trees then start about 3.5 ns earlier
-# than the registers' tree ends at ss.
+# across to the pin. The blocks' own trees then start earlier than the
+# registers' tree ends. At ss a clkbuf_16 stage took 0.36 ns over 350 um and
+# about 0.45 ns over 800 um, so the stages are long.
 proc attach_block_clocks {pins cell spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -217,7 +218,7 @@ if {[llength $early_blocks]} {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $root_buffer -buf_list $buffers
 if {[llength $early_blocks]} {
-  attach_block_clocks $detached $root_buffer 400.0
+  attach_block_clocks $detached $root_buffer 800.0
 }
 estimate_parasitics -placement
 detailed_placement

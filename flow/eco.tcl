@@ -50,6 +50,17 @@ foreach scene $::env(CORNERS) {
 }
 timing_figures [stage_file eco_before.rpt]
 
+# A routed database that meets timing passes through unchanged
+set worst_setup [sta::worst_slack -max -scene slow]
+set worst_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
+if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
+  puts "eco: timing met, nothing repaired"
+  write_stage eco
+  file copy -force [stage_file route.spef] [stage_file eco.spef]
+  file copy -force [stage_file eco_before.rpt] [stage_file eco_timing.rpt]
+  exit
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------

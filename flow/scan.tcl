@@ -184,6 +184,12 @@ proc scan::stitch {heads tails chain_file} {
     }
     lappend order [lindex $ends [expr {$count + $k}]]
 
+    # The head takes the scan input on SCD as it does on D
+    set head [lindex $ends $k]
+    set head_scd [$head findITerm SCD]
+    $head_scd disconnect
+    $head_scd connect [[$head findITerm D] getNet]
+
     puts $file "chain [lindex $heads $k]"
     puts $file "flop [[lindex $order 0] getName]"
     set flops 1
