@@ -133,27 +133,41 @@ proc detach_block_clocks {master_name} {
   return $pins
 }
 
-# Each block's clock pin gets a chain of its own from a root buffer beside
-# the clock port, at most spacing um between stages: down from the root, then
-# across to the pin. The blocks' own trees then start earlier than the
-# registers' tree ends. At ss a clkbuf_16 stage took 0.36 ns over 350 um and
-# about 0.45 ns over 800 um, so the stages are long.
-proc attach_block_clocks {pins cell spacing} {
+# A root buffer beside the clock port drives the tree and the blocks' chains.
+# Without it the port's own net reached the tree's first buffer, 0.4 pF at a
+# 0.85 ns slew, and the chains started 1.5 ns after the port.
+proc buffer_clock_port {cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set port_net [[$block findBTerm clk] getNet]
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set x0 [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-  set y0 [expr {[um [$port_box yMin]] - 10.0}]
-
-  set count 0
-  set root [odb::dbInst_create $block $master early_clock_root]
-  set root_net [odb::dbNet_create $block early_clock_root_net]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_root]
+  set root_net [odb::dbNet_create $block clock_root_net]
   $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
   [$root findITerm A] connect $port_net
   [$root findITerm X] connect $root_net
-  $root setLocation [dbu $x0] [dbu $y0]
+  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [dbu 10.0]}]
   $root setPlacementStatus PLACED
+  return $root
+}
+
+# Each block's clock pin gets a chain of its own from the root buffer, at
+# most spacing um between stages: down from the root, then across to the
+# pin. The blocks' own trees then start earlier than the registers' tree
+# ends. At ss a clkbuf_16 stage took 0.36 ns over 350 um and about 0.45 ns
+# over 800 um, so the stages are long.
+proc attach_block_clocks {pins root cell spacing} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set root_net [[$root findITerm X] getNet]
+  lassign [$root getLocation] x0 y0
+  set x0 [um $x0]
+  set y0 [um $y0]
+  set count 0
 
   set index 0
   foreach item $pins {
@@ -191,7 +205,7 @@ proc attach_block_clocks {pins cell spacing} {
     puts [format "early clock: %s, %.0f um in %d stages" [[$iterm getInst] getName] $length $stages]
     incr index
   }
-  puts "early clock: [expr {$count + 1}] buffers"
+  puts "early clock: $count buffers"
 }
 
 # -----------------------------------------------------------------------------
@@ -214,11 +228,12 @@ repair_clock_inverters
 set early_blocks [env_list CTS_EARLY_BLOCK]
 if {[llength $early_blocks]} {
   set detached [detach_block_clocks $early_blocks]
+  set clock_root [buffer_clock_port $root_buffer]
 }
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $root_buffer -buf_list $buffers
 if {[llength $early_blocks]} {
-  attach_block_clocks $detached $root_buffer 800.0
+  attach_block_clocks $detached $clock_root $root_buffer 800.0
 }
 estimate_parasitics -placement
 detailed_placement
