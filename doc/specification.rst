@@ -414,8 +414,9 @@ limit of 1.4.
 The eight banks (683.10 x 416.54 um each) stand on the west in two columns,
 mirrored so that their port-0 controls face east, with 60 um between the
 columns and a 20 um strip under a placement blockage at the west edge. A band
-of top logic 300 um wide lies east of them and holds the crossbar, the bank
-registers and the sequencer. The four lanes stand against the east edge
+of top logic 420 um wide lies east of them and holds the crossbar, the bank
+registers and the sequencer. At 300 um the crossbar's wires overflowed the
+band's vertical tracks beside lanes 1 and 2 in global routing. The four lanes stand against the east edge
 with lane k facing bank k and 40 um channels between them. Strips of top
 rows 60 um high run along the north and south edges. The outline is summed
 below, with each figure rounded up to the row or site grid.
@@ -428,10 +429,10 @@ Strip under a placement blockage          20.00 um
 Outer bank column (banks 4 to 7)          683.10 um
 Channel                                   60.00 um
 Inner bank column (banks 0 to 3)          683.10 um
-Band of top logic                         300.88 um
+Band of top logic                         420.48 um
 Lane                                      1,423.24 um
 Die margin                                10.00 um
-Die width                                 3,190.44 um
+Die width                                 3,310.04 um
 ========================================= ===================
 
 ========================================= ===================
@@ -445,7 +446,7 @@ Die margin                                10.00 um
 Die height                                2,498.80 um
 ========================================= ===================
 
-The die is 3,190.44 by 2,498.80 um (7.97 mm2), with an aspect of 1.28. The
+The die is 3,310.04 by 2,498.80 um (8.27 mm2), with an aspect of 1.32. The
 top's own cells fill about a tenth of the core area that the macros leave,
 so the outline is set by the lanes and the banks.
 

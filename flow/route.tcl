@@ -51,16 +51,21 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Global route
   # ---------------------------------------------------------------------------
-  # met1 and met2 keep more spare capacity than the stock 0.2, which shortens
-  # detailed routing. The lane is wide and low, and with 0.6 on met1 and 0.2
-  # on met3 it overflowed on those horizontal layers over the diagonal cell
-  # and the rotator, while met4 was less than half used, so the horizontal
-  # layers are reduced less. The adjustments are set here, after placement,
-  # since the placer would inflate cells by them.
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.45
-  set_global_routing_layer_adjustment met3 0.10
-  set_global_routing_layer_adjustment met4 0.15
+  # Layer adjustments, set here after placement since the placer would
+  # inflate cells by them. A level takes the values below, which are the
+  # lane's, unless its configuration gives GRT_LAYER_ADJUSTMENTS. In the lane
+  # met1 and met2 keep more
+  # spare capacity than the stock 0.2, which shortens detailed routing. The
+  # lane is wide and low, and with 0.6 on met1 and 0.2 on met3 it overflowed
+  # on those horizontal layers over the diagonal cell and the rotator, while
+  # met4 was less than half used, so the horizontal layers are reduced less.
+  set adjustments {met1 0.45 met2 0.45 met3 0.10 met4 0.15}
+  if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    set adjustments $::env(GRT_LAYER_ADJUSTMENTS)
+  }
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 
   # conb_1 beside some cells breaks npc.2 in the kit's deck
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -57,7 +57,7 @@ export TYPICAL_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS)
 # Floorplan
 # -----------------------------------------------------------------------------
 export DIE_MARGIN      = 10.0
-export BAND_WIDTH      = 300.0
+export BAND_WIDTH      = 420.0
 export STRIP_HEIGHT    = 60.0
 export WEST_KEEPOUT    = 20.0
 export SRAM_SPACING    = 60.0
@@ -70,13 +70,19 @@ export PIN_LAYER_V     = met2
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.60
+# The crossbar's wires overflowed vertically where the band meets lanes 1
+# and 2 at 0.60 and a 300 um band; a wider band and lower density spread them
+export PLACE_DENSITY = 0.45
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# The band's logic is sparse beside the macros, and the lane's reductions on
+# met1 and met2 (0.45) took half of the band's tracks
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.0
 
 # -----------------------------------------------------------------------------
 # Scan
