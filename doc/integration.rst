@@ -230,25 +230,37 @@ met4 supply pins are joined to the met5 straps that cross them.
 
 The flow is run from the project's root. The targets are listed below.
 
-========================= =========================================================
-Target                    Result
-========================= =========================================================
-``make synth-lane``       ``build/alder_lane/synth.v``
-``make place-lane``       floorplan, grid and placement of the lane
-``make abstract-lane``    ``alder_lane.lef`` and a Liberty model for slow, fast and typical
-``make synth-top``        ``build/alder_cce/synth.v``, the lanes as black boxes
-``make floorplan-top``    floorplan and grid of the top
-``make place-top``        placement of the top
-``make check-floorplan``  the floorplan check on the placed lane and the top's grid
-``make ci-flow``          the check and its test, with every stage they need
-========================= =========================================================
+=========================== =========================================================
+Target                      Result
+=========================== =========================================================
+``make synth-lane``         ``build/alder_lane/synth.v``
+``make place-lane``         floorplan, grid, placement and scan chains of the lane
+``make cts-lane``           the lane's clock tree, with repair
+``make groute-lane``        global route, repair and antenna repair
+``make route-lane``         detailed route, fill and extraction
+``make eco-lane``           timing repair on the routed database
+``make final-lane``         ``final.odb``, ``final.v`` and the merged ``final.gds``
+``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the routed lane
+``make synth-top`` to
+``make final-top``          the same stages for the top, on views of the clocked lane
+``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+``make signoff``            every level, ``signoff run`` on both, scan shift, flat timing, insertion
+``make check-floorplan``    the floorplan check on the placed lane and the top's grid
+``make ci-flow``            the check and its test, on views of the placed lane
+=========================== =========================================================
 
 Each make target runs its stage only when the content of the stage's inputs
 has changed. A stamp beside each database holds the SHA-256 digest of every
 input (script, settings, SDC, previous database, views) and of the command;
 file dates are not read. Synthesis counts the RTL files among its inputs and
-clears the flow's own synthesis results before it runs. Runs use 8 threads
-(``THREADS``).
+clears the flow's own synthesis results before it runs. Runs use six threads,
+fixed in the Makefile, because placement and routing repeat exactly only at
+one thread count and the command, with its count, is part of each stamp.
+
+The top is implemented on views written from the lane's clocked database
+(``build/alder_lane/views_cts``), so that it can start before the lane is
+routed. Its sign-off reads the views of the routed lane, and flat timing
+reads both routed levels.
 
 5.2 Stages
 ----------
@@ -261,7 +273,12 @@ Stage           Database                Steps
 synthesis       ``synth.v``             hierarchical, no adder map, ``-noabc``; lane: see below
 floorplan       ``floorplan.odb``       scan flops, die and core, rows, tracks, macros, blockages, pins, taps
 power grid      ``pdn.odb``             supply connections and grid
-placement       ``place.odb``           port buffers, global placement, ``repair_design``, ``repair_timing``, detailed placement
+placement       ``place.odb``           port buffers, global placement, scan chains, ``repair_design``, ``repair_timing``, detailed placement
+clock tree      ``cts.odb``             tree, port-register adjustment, SDC read again, setup and hold repair
+global route    ``groute.odb``          global route, repair on routed wires, antenna repair
+detailed route  ``route.odb``           detailed route, antenna repair, fill, extraction (``route.spef``)
+ECO             ``eco.odb``             setup and hold repair with locked placement, incremental route (``eco.spef``)
+final           ``final.odb``           DEF, netlist without fill and taps, GDS merged by KLayout
 =============== ======================= ==============================================================
 
 The lane is synthesized in two parts, joined into one netlist by
@@ -273,21 +290,28 @@ held 56,846 cells, over the ceiling of 51,000, and with ``ABC_AREA = 0`` for
 the whole lane the diagonal cell's root missed 12.2 ns by 4.0 ns after
 placement. The top uses ``ABC_AREA = 1``.
 
-Every flop takes its scan twin before the core is sized, its scan enable
-joined to ``scan_enable``. Until the chains are stitched each scan flop
-shifts its own output, so that no scan input floats. The RTL's clock gates
-(``sky130_fd_sc_hd__sdlclkp_4``) are kept as they are. The placement stage
-writes ``place_timing.rpt`` (slow corner, the three worst paths) and
-``place.png``.
+Every flop takes its scan twin before the core is sized. After global
+placement ``flow/scan.tcl`` stitches two chains a level between the RTL's
+head and tail registers. Flops are grouped by the net on their clock pin,
+the largest group is split between the chains by height, and each group is
+ordered out and back in 20 um columns. A ``sky130_fd_sc_hd__dlxtn_1``
+lockup latch sits wherever a chain changes clock net (eight in the lane,
+none in the top, whose flops share one net). The chain lists go to
+``scan_chains.txt`` for the shift simulation. The flow's SDCs
+(``*_flow.sdc``) leave ``scan_enable`` free, so that shift paths are timed
+and repaired with func.
 
-The lane's views are written from its placed database, one corner a
-session, since with several corners loaded every model gets the slow
-clock-to-output. The SDC is read without its driving cell, which the model
-would count into every arc. Until the lane's clock tree is built its arcs are
-timed with ideal clocks, and the clock tree path that the model measures over
-the unbuffered clock nets (28 ns at ss) is set to zero, since the top would
-take it off every output arc. The abstract LEF gives every input an antenna
-gate area of 0.06 um2, as the SRAM's run-time LEF does.
+At the top, the lanes' clock pins leave the clock net before the tree is
+built, since the tree builder balanced them with the registers and ignored
+the lanes' own trees. A ``clkbuf_16`` beside the clock port drives both the
+tree and one chain of ``clkbuf_16`` stages for each lane, at most 800 um
+apart.
+
+The lane's views are written one corner a session, since with several
+corners loaded every model gets the slow clock-to-output. The SDC is read
+without its driving cell, which the model would count into every arc. The
+abstract LEF gives every input an antenna gate area of 0.06 um2, as the
+SRAM's run-time LEF does.
 
 5.3 Floorplan check
 -------------------
@@ -314,18 +338,20 @@ sdc             every name in the SDC matches                                   
 constrained     ``check_setup`` reports nothing                                       output delays dropped
 =============== ===================================================================== ===================
 
-5.4 Results of this round
--------------------------
+5.4 Flat timing and insertion
+-----------------------------
 
-The figures below are at ss with ideal clocks, after ``repair_design``,
-``repair_timing`` and legalization (run record 05).
+``flow/run_flat.sh timing`` reads each level's sign-off output (the lane's
+and the top's ``layout/final.v`` and ``parasitics/CORNER.spef``), links the
+lane netlist under the top and reads the lane's parasitics once for each of
+``u_lane0`` to ``u_lane3``. Each of four sessions (func and shift, slow and
+fast) loads one corner, reads the mode's SDC with propagated clocks and
+writes its report under ``build/flat/``. Port delays count from the top's own
+flops, as at the top's sign-off. The run fails on negative setup or hold
+slack, a missing or unreadable file, a link error, any reader warning, or
+more than 10 loaded drivers without parasitics.
 
-=============== ========== ========== ============================================================
-Level           WNS        TNS        Worst path
-=============== ========== ========== ============================================================
-alder_lane      -0.48 ns   -1.10 ns   ``u_rotator/sum[0][0]`` to ``u_rotator/combined[2][33]``, the 35-bit accumulate
-alder_cce       +1.28 ns   0          ``u_sequencer/state[2]`` to ``u_formatter/fifo[6][1]``
-=============== ========== ========== ============================================================
-
-The top's die is 3,200.56 by 2,498.80 um (aspect 1.28) with the lane of
-1,433.36 by 558.40 um.
+``flow/run_flat.sh insertion`` uses the same load at both corners and reports
+the clock arrival at each lane's clock pin, at each SRAM's ``clk0`` and
+``clk1``, and at the flops of the top and of each lane. It fails above 6.0 ns
+at any flop or macro clock pin.

@@ -464,3 +464,12 @@ The top's port budgets are the requirement's: 4.9 ns on the west port,
 The clock enters on the north edge above the band. Clock insertion must stay
 within 6.0 ns at every flip-flop and macro clock pin of both levels, at
 every corner.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 328ff6e, whose last changes were the rotator's
+free-running sums (a global-route path of run 08) and the top's scan head
+and tail registers. A later RTL change needs a reason from a report, a
+review finding or a failing test, given in its commit and in the run
+record that follows it.

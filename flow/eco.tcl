@@ -65,7 +65,9 @@ if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
 # Repair
 # -----------------------------------------------------------------------------
 # Cells already placed are locked, so that only new and resized ones move
-# when the changes are legalized.
+# when the changes are legalized. Fill comes out first, since locked fill
+# stays.
+remove_fillers
 set before [placement_state]
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -75,7 +77,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
