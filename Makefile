@@ -53,7 +53,7 @@ final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl fl
 abstract = mkdir -p $(2) && for corner in slow fast typical; do \
   $(RUN_STAGE) $(2)/abstract_$$corner.stamp \
     --in flow/abstract.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/$(1).odb \
-    $(if $(filter eco,$(1)),$(LANE)/eco.spef) \
+    $(if $(filter route eco,$(1)),$(LANE)/$(1).spef) \
     --out $(2)/alder_lane_$$corner.lib $(2)/alder_lane.lef -- \
     $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
       RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
@@ -112,8 +112,9 @@ route-lane: groute-lane
 eco-lane: route-lane
 	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
 
-final-lane: eco-lane
-	$(call final,alder_lane,$(LANE)/eco.odb)
+# The final stage takes the routed database; the ECO stage is run on its own
+final-lane: route-lane
+	$(call final,alder_lane,$(LANE)/route.odb)
 
 # The top is built on views of the clocked lane, and signed off with views
 # of the routed one; each corner's view is written in a session of its own.
@@ -123,7 +124,7 @@ abstract-lane-views: $(LANE_VIEW_STAGE)-lane
 	$(call abstract,$(LANE_VIEW_STAGE),$(LANE)/views_$(LANE_VIEW_STAGE))
 
 abstract-lane: final-lane
-	$(call abstract,eco,$(LANE))
+	$(call abstract,route,$(LANE))
 
 # -----------------------------------------------------------------------------
 # Top
@@ -156,8 +157,8 @@ eco-top: route-top
 	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS))
 
 # The merged GDS holds the lane's routed layout
-final-top: eco-top final-lane
-	$(call final,alder_cce,$(TOP)/eco.odb $(LANE)/final.gds)
+final-top: route-top final-lane
+	$(call final,alder_cce,$(TOP)/route.odb $(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -170,17 +171,17 @@ handoff: final-top abstract-lane
 	mkdir -p $(HANDOFF)/alder_lane $(HANDOFF)/alder_cce/views
 	for corner in slow fast typical; do \
 	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
-	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/eco.odb \
-	      $(TOP)/eco.spef $(LANE)/alder_lane_$$corner.lib \
+	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/route.odb \
+	      $(TOP)/route.spef $(LANE)/alder_lane_$$corner.lib \
 	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
 	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=eco \
+	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=route \
 	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
 	done
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/eco.spef $(LANE)/alder_lane.lef \
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/route.spef $(LANE)/alder_lane.lef \
 	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/eco.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/route.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
 
 # -----------------------------------------------------------------------------

@@ -11,10 +11,10 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-# The view comes from the placed, clocked or routed database (eco)
+# The view comes from the placed, clocked or routed database
 set source $::env(ABSTRACT_STAGE)
-if {$source ni {place cts eco}} {
-  error "ABSTRACT_STAGE is $source, not place, cts or eco"
+if {$source ni {place cts route eco}} {
+  error "ABSTRACT_STAGE is $source, not place, cts, route or eco"
 }
 read_db [stage_file $source.odb]
 if {$source ne "place"} {
@@ -30,8 +30,8 @@ rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$source eq "eco"} {
-  read_spef [stage_file eco.spef]
+if {$source in {route eco}} {
+  read_spef [stage_file $source.spef]
 } else {
   estimate_parasitics -placement
 }

@@ -80,6 +80,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
+# A resized cell must move too: locked, it overlapped its neighbours and
+# failed the placement check at the end of the first ECO run
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {

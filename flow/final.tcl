@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage eco
+read_stage route
 write_db [stage_file final.odb]
 
 # The GDS merge reads the DEF from the flow's results folder
