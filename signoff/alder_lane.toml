@@ -64,3 +64,9 @@ reason = "the flops take their scan twins after synthesis, and the chains are st
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between scan flops on different clock branches, transparent while the launching clock is low; they pass data only with scan_enable at 1"
+
+# Reserved command argument bit
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_arg[3]"]
+reason = "cmd_arg bit 3 is reserved at the lane, whose commands read bits 2 to 0 (specification, section 7.3); the port keeps the interface's width"
