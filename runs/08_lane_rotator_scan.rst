@@ -7,7 +7,7 @@ Run 08: lane with free-running sums and stitched scan chains
 ============================================================
 
 This run takes the lane from synthesis to global route on the RTL of commit
-b308f15 with the flow of commit 90641da, at six threads. Commands: ``make
+328ff6e with the flow of commit 90641da, at six threads. Commands: ``make
 abstract-lane-views`` (through the clock tree and the views for the top) and
 ``make groute-lane``.
 

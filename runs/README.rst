@@ -25,6 +25,11 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 06     both         mutant check    --         --         --     --       --    --                     06_mutants
 07a    alder_lane   clock tree      -0.037     -0.037     +0.091 n/r      n/r   not kept               07_lane_cts_groute
 07b    alder_lane   global route    -0.418     -1.083     +0.098 0        n/r   not kept               07_lane_cts_groute
+08a    alder_lane   placement       +0.009     0          n/r    n/r      n/r   412,115 (53%)          08_lane_rotator_scan
+08b    alder_lane   global route    -0.318     -2.103     +0.088 0        n/r   436,098 (56%)          08_lane_rotator_scan
+09     alder_cce    global route    +0.382     0          +0.018 0        n/r   5,782,348 (71%)        09_top_tree_route
+10a    alder_lane   sign-off        -0.506     -22.95     +0.090 0        0     423,415 (57%)          10_first_signoff
+10b    alder_cce    sign-off        +0.595     0          -0.087 0        0     284,970 own cells      10_first_signoff
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that

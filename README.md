@@ -9,15 +9,15 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed lane](doc/figures/alder_lane_route.png)
+![Top after global route, congestion](doc/figures/alder_cce_groute.png)
 
 The design is **not signed off**. This is the first full pass: both levels
 are placed, clocked and routed with stitched scan chains. The RTL is frozen
-(specification, section 11). SIGNOFF_STATUS
+(specification, section 11). The lane's whole sign-off run is OPEN (22 checks pass, 5 open) and the top's is FAIL, since its pending rows were written after the run (run record 10).
 
 ## Targets and results
 
-FIGURES_NOTE
+Layout and sign-off figures come from the flow at commit fcae0a3 (RTL of commit 328ff6e), run record 10; simulation figures from the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,12 +30,12 @@ FIGURES_NOTE
 | Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 44,594 | synthesis, runs/08 |
 | Top's own cells | estimate 14,000; ceiling 42,000 | 21,757 | synthesis, runs/09 |
 | Die | aspect at most 1.4, channels at most 40 um | 3,310.04 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2 |
-| Lane WNS / hold at ss, ff | 0 / 0 | LANE_TIMING | LANE_RUN |
-| Top WNS / hold at ss, ff | 0 / 0 | TOP_TIMING | TOP_RUN |
-| Flat WNS / hold | 0 / 0 | FLAT_TIMING | FLAT_RUN |
-| Clock insertion | at most 6.0 ns at every flop and macro clock pin | INSERTION | INSERTION_RUN |
-| IR drop | at most 1.5% | IR_DROP | IR_RUN |
-| Scan chains | ten, shift without error | SCAN_RESULT | `tests/scan` |
+| Lane WNS / hold at ss, ff | 0 / 0 | setup -0.506 ns (117 endpoints), hold +0.090 ns | sign-off, runs/10 |
+| Top WNS / hold at ss, ff | 0 / 0 | setup +0.595 ns, hold -0.087 ns (37 endpoints at ff) | sign-off, runs/10 |
+| Flat WNS / hold | 0 / 0 | not run | - |
+| Clock insertion | at most 6.0 ns at every flop and macro clock pin | not measured; top registers 3.8 to 4.5 ns at ss (tree stage), lane registers estimated up to about 7 ns | runs/09 |
+| IR drop | at most 1.5% | 0.013% (lane), 0.043% (top) | sign-off, runs/10 |
+| Scan chains | ten, shift without error | PASS, ten chains of 1,848 to 2,437 flops, routed netlists | `tests/scan` |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
 14,000 in the top. Nothing was padded or cut. MULTIPLIERS is 4, the smallest
@@ -58,7 +58,25 @@ Closed:
 - Bank read latency of all 64 pairs and the four-state reset simulation.
 
 Open (each stands in `signoff/pending` with its figure or reason):
-OPEN_LIST
+- Lane setup misses by 0.506 ns at ss. The ECO stage repaired it to
+  +0.029 ns in estimate but failed its placement check (upsized cells stayed
+  locked); the fix is written and not yet run, so the final stage takes the
+  routed database.
+- Top hold misses by 0.087 ns at ff into lane 3's ring inputs; the top was
+  built on views of the clocked lane.
+- Clock insertion: the lanes' own trees take 3.1 to 3.9 ns at ss and lane 3's
+  clock pin is reached at about 3.0 ns, so its registers are expected above
+  the 6.0 ns limit. The insertion report and flat timing were not run.
+- Gate-level simulation fails at both levels on assertions under seeded
+  start states (alder_bank's pointer clash in the lane's run, which fires at
+  the first edge before reset reaches its disable term; alder_lane.sv:714 in
+  the top's run, not yet traced).
+- Antenna (2 lane nets, 34 top nets), slew and capacitance limits after
+  routing, clock pin slew on a few pins, the lane's port-register skew
+  (0.321 ns against 0.3 ns), the top's unlisted constant outputs and unread
+  inputs, and 8 top wires touching the lane's edge in LVS.
+- The top's LEF of the lane comes from the clocked lane and differs from the
+  routed lane's in its obstructions.
 
 ## Use
 
