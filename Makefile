@@ -12,8 +12,17 @@ LANE  := build/alder_lane
 TOP   := build/alder_cce
 VIEWS := build/flow/views
 
-LANE_VIEW_STAGE ?= cts
+# The top is built on the finished lane's views; the floorplan check takes
+# views of the placed lane (LANE_VIEW_STAGE=place), whose outline and pins
+# are the same.
+LANE_VIEW_STAGE ?= eco
+ifeq ($(LANE_VIEW_STAGE),eco)
+export LANE_VIEWS_DIR := $(CURDIR)/$(LANE)
+LANE_VIEWS_TARGET := abstract-lane
+else
 export LANE_VIEWS_DIR := $(CURDIR)/$(LANE)/views_$(LANE_VIEW_STAGE)
+LANE_VIEWS_TARGET := abstract-lane-views
+endif
 
 LANE_SDC := constraints/alder_lane_flow.sdc constraints/alder_lane_func.sdc constraints/alder_lane_common.sdc
 TOP_SDC  := constraints/alder_cce_flow.sdc constraints/alder_cce_func.sdc constraints/alder_cce_common.sdc
@@ -44,7 +53,7 @@ route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
 # Timing repair on the routed database: $(call eco,LEVEL,INPUTS)
 eco = $(call stage,$(1),eco,flow/eco.tcl,$(2))
 
-# Final database, netlist and GDS: $(call final,LEVEL,INPUTS)
+# Final database, netlist and GDS from the ECO stage: $(call final,LEVEL,INPUTS)
 final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
           flow/$(1)/config.mk $(2) --out build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds -- \
           flow/final.sh $(1)
@@ -112,19 +121,15 @@ route-lane: groute-lane
 eco-lane: route-lane
 	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
 
-# The final stage takes the routed database; the ECO stage is run on its own
-final-lane: route-lane
-	$(call final,alder_lane,$(LANE)/route.odb)
+final-lane: eco-lane
+	$(call final,alder_lane,$(LANE)/eco.odb)
 
-# The top is built on views of the clocked lane, and signed off with views
-# of the routed one; each corner's view is written in a session of its own.
-# The floorplan check takes views of the placed lane (LANE_VIEW_STAGE=place),
-# whose outline and pins are the same.
+# Each corner's view is written in a session of its own
 abstract-lane-views: $(LANE_VIEW_STAGE)-lane
 	$(call abstract,$(LANE_VIEW_STAGE),$(LANE)/views_$(LANE_VIEW_STAGE))
 
 abstract-lane: final-lane
-	$(call abstract,route,$(LANE))
+	$(call abstract,eco,$(LANE))
 
 # -----------------------------------------------------------------------------
 # Top
@@ -137,7 +142,7 @@ synth-top: views
 	$(RUN_STAGE) $(TOP)/synth.stamp --in flow/synth.sh flow/alder_cce/config.mk flow/alder_cce/canonicalize.tcl $(TOP_SDC) $(TOP_VIEWS) $(call rtl,design.json) \
 	  --out $(TOP)/synth.v -- flow/synth.sh alder_cce
 
-floorplan-top: synth-top abstract-lane-views
+floorplan-top: synth-top $(LANE_VIEWS_TARGET)
 	$(call stage,alder_cce,floorplan,flow/alder_cce/floorplan.tcl,$(TOP)/synth.v $(TOP_VIEWS) $(LANE_VIEWS))
 	$(call stage,alder_cce,pdn,flow/alder_cce/pdn.tcl,$(TOP_SDC) $(TOP)/floorplan.odb $(LANE_VIEWS))
 
@@ -157,8 +162,8 @@ eco-top: route-top
 	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS))
 
 # The merged GDS holds the lane's routed layout
-final-top: route-top final-lane
-	$(call final,alder_cce,$(TOP)/route.odb $(LANE)/final.gds)
+final-top: eco-top final-lane
+	$(call final,alder_cce,$(TOP)/eco.odb $(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -171,17 +176,17 @@ handoff: final-top abstract-lane
 	mkdir -p $(HANDOFF)/alder_lane $(HANDOFF)/alder_cce/views
 	for corner in slow fast typical; do \
 	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
-	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/route.odb \
-	      $(TOP)/route.spef $(LANE)/alder_lane_$$corner.lib \
+	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/eco.odb \
+	      $(TOP)/eco.spef $(LANE)/alder_lane_$$corner.lib \
 	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
 	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=route \
+	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=eco \
 	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
 	done
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/route.spef $(LANE)/alder_lane.lef \
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/eco.spef $(LANE)/alder_lane.lef \
 	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/route.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/eco.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
 
 # -----------------------------------------------------------------------------

@@ -473,3 +473,19 @@ free-running sums (a global-route path of run 08) and the top's scan head
 and tail registers. A later RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit and in the run
 record that follows it.
+
+The changes after the freeze are listed below with their reasons.
+
+========================= ==========================================================
+Change                    Reason
+========================= ==========================================================
+Checks start at reset     Gate-level simulation from random and all-ones start
+                          states failed at the first clock edge, before reset had
+                          reached the blocks, on assertions in ``alder_bank``,
+                          ``alder_cce_input`` and ``alder_lane`` (sign-off run of
+                          record 10). Every assertion now waits for a flag that
+                          its block's reset or flush sets. The flag is read only by
+                          the assertions and is removed in synthesis, but the
+                          netlists of both levels changed with the assertions, so
+                          both levels were built again (record 11).
+========================= ==========================================================

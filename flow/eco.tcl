@@ -37,6 +37,17 @@ proc placement_state {} {
   return $state
 }
 
+# Antenna diodes in the block
+proc diode_count {diode} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $diode} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -50,11 +61,15 @@ foreach scene $::env(CORNERS) {
 }
 timing_figures [stage_file eco_before.rpt]
 
-# A routed database that meets timing passes through unchanged
+# A database with slack, slew and capacitance met passes through unchanged
 set worst_setup [sta::worst_slack -max -scene slow]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
-if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
-  puts "eco: timing met, nothing repaired"
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
+  $worst_setup $worst_hold $slew_misses $cap_misses]
+if {$worst_setup >= 0.1 && $worst_hold >= 0.05 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "eco: nothing to repair"
   write_stage eco
   file copy -force [stage_file route.spef] [stage_file eco.spef]
   file copy -force [stage_file eco_before.rpt] [stage_file eco_timing.rpt]
@@ -78,8 +93,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+# Slew and capacitance first: the antenna diodes that routing added load
+# long nets, and the first sign-off runs read 304 slew misses in the lane
+# and 493 at the top, none of which the global-route repair had left. The
+# margins leave room for the diodes that this round's antenna repair adds.
+repair_design -slew_margin 30 -cap_margin 20
+# Sign-off's extraction read the lane's setup 0.17 ns worse than the
+# flow's own (-0.506 against -0.339 ns in the first sign-off run), so setup
+# is repaired to a margin above that.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+# The top's hold misses at sign-off (-0.087 ns at ff) were 0.04 ns worse
+# than its own routed figure, so hold is repaired to 0.1 ns.
+repair_timing -hold -hold_margin 0.1 -verbose
 # A resized cell must move too: locked, it overlapped its neighbours and
 # failed the placement check at the end of the first ECO run
 foreach inst $locked {
@@ -121,10 +146,16 @@ global_route -end_incremental
 # Detailed route and fill
 # -----------------------------------------------------------------------------
 detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
+# Sign-off read two lane nets over the ratio (423.84 of 400 on met3) that
+# the flow's own check passed, so the repair works to a margin. It runs
+# whatever check_antennas says, since that check has no margin.
 set diode sky130_fd_sc_hd__diode_2
-if {[check_antennas]} {
-  repair_antennas $diode -iterations 3
-  global_connect
+set before_diodes [diode_count $diode]
+repair_antennas $diode -iterations 3 -ratio_margin 15
+global_connect
+set diodes [expr {[diode_count $diode] - $before_diodes}]
+puts "eco: $diodes antenna diodes added"
+if {$diodes > 0} {
   detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
 }
 check_antennas -report_file [stage_file eco_antennas.rpt]

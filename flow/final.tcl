@@ -1,10 +1,10 @@
 # =============================================================================
-# final.tcl : final database, DEF and netlist of a routed level
+# final.tcl : final database, DEF and netlist of a level
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage route
+read_stage eco
 write_db [stage_file final.odb]
 
 # The GDS merge reads the DEF from the flow's results folder

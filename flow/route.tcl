@@ -30,6 +30,16 @@ proc timing_figures {report} {
   tee -file $report -append -quiet {report_design_area}
 }
 
+proc diode_count {diode} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $diode} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -81,15 +91,19 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Routed wires are longer than the placement estimate, and the weakest
   # gates on them reach slews over 1 ns, so slew and capacitance are repaired
-  # before setup and hold.
-  repair_design
+  # before setup and hold. The margins leave room for the antenna diodes
+  # that come later: without them the first sign-off runs read slew misses
+  # on 304 lane pins and 493 top pins.
+  repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 
-  set setup_margin 0.05
-  set hold_margin  0.05
+  # Sign-off's extraction read the lane's setup 0.17 ns worse than the
+  # flow's own, and the top's hold 0.04 ns worse, in the first sign-off runs
+  set setup_margin 0.2
+  set hold_margin  0.1
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
@@ -128,9 +142,14 @@ if {$step eq "global"} {
   }
   detailed_route -output_drc [stage_file route_drc.rpt] -drc_report_iter_step 5 -verbose 1
 
-  # Diodes for what the detours broke, and a route of the nets they touch
-  if {[check_antennas]} {
-    repair_antennas $diode -iterations 3
+  # Diodes for what the detours broke, and a route of the nets they touch.
+  # Sign-off read two lane nets over the ratio that check_antennas passed,
+  # so the repair runs to a margin whatever that check says.
+  set diodes_before [diode_count $diode]
+  repair_antennas $diode -iterations 3 -ratio_margin 15
+  set diodes [expr {[diode_count $diode] - $diodes_before}]
+  puts "route: $diodes antenna diodes added after detailed routing"
+  if {$diodes > 0} {
     global_connect
     detailed_route -output_drc [stage_file route_drc.rpt] -verbose 1
   }

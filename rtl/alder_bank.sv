@@ -126,9 +126,19 @@ module alder_bank (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  no_read_write_collision: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_read_write_collision: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
     !(rd_en_q && wr_en_q && (read_address == write_address)));
-  no_pointer_clash: assert property (@(posedge clk) disable iff (!reset_n)
+  no_pointer_clash: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
     !(|load_read && rd_en_q) && !(|load_write && wr_en_q));
 
 endmodule

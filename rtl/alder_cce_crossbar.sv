@@ -90,10 +90,20 @@ module alder_cce_crossbar (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_check
-    one_reader: assert property (@(posedge clk) disable iff (!reset_n)
+    one_reader: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
       !(take_a_read[bank] && take_b_read[bank]));
-    one_writer: assert property (@(posedge clk) disable iff (!reset_n)
+    one_writer: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
       !(take_a_write[bank] && take_b_write[bank]));
   end
 

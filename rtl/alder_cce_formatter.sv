@@ -323,7 +323,17 @@ module alder_cce_formatter (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
     !push || !fifo_full);
 
 endmodule

@@ -293,9 +293,19 @@ module alder_cce_input (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  buffer_write_free: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  buffer_write_free: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
     !write_valid || (buffer_state == BUFFER_EMPTY));
-  triangle_count_low: assert property (@(posedge clk) disable iff (!reset_n)
+  triangle_count_low: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
     !retire || (triangle_count != 2'd0) || start_send);
 
 endmodule

@@ -52,10 +52,20 @@ module alder_cce_ring_buffer #(
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The writer's two credits must keep it from pushing into a full buffer.
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_n || clear)
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     !push || (count != 2'd2));
-  no_underflow: assert property (@(posedge clk) disable iff (!reset_n || clear)
+  no_underflow: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     !pop || (count != 2'd0));
 
 endmodule

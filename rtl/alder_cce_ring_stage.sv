@@ -79,7 +79,17 @@ module alder_cce_ring_stage (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  credits_in_range: assert property (@(posedge clk) disable iff (!reset_n || clear)
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  credits_in_range: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     (credits <= FIFO_CREDITS));
 
 endmodule

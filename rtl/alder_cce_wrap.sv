@@ -171,9 +171,19 @@ module alder_cce_wrap (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  credits_in_range: assert property (@(posedge clk) disable iff (!reset_n || clear)
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  credits_in_range: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     (credits <= FIFO_CREDITS));
-  lane_packets_whole: assert property (@(posedge clk) disable iff (!reset_n || clear)
+  lane_packets_whole: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     (source != SOURCE_LANE) || !not_empty || head_to_lane);
 
 endmodule

@@ -578,18 +578,28 @@ module alder_diag (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The lane holds clear for the whole CLEAR phase, longer than 12 cycles, so
   // a rotation abandoned by clear is checked only while clear is high.
-  qr_latency : assert property (@(posedge clk) disable iff (clear)
+  qr_latency : assert property (@(posedge clk) disable iff (!checks_on || clear)
       qr_valid == $past(qr_start && !busy && !clear, 12));
 
-  start_idle : assert property (@(posedge clk) disable iff (clear)
+  start_idle : assert property (@(posedge clk) disable iff (!checks_on || clear)
       !(qr_start || recip_start || form_start) || !busy);
 
-  start_single : assert property (@(posedge clk) disable iff (clear)
+  start_single : assert property (@(posedge clk) disable iff (!checks_on || clear)
       32'(qr_start) + 32'(recip_start) + 32'(form_start) <= 32'd1);
 
-  norm_idle : assert property (@(posedge clk) disable iff (clear)
+  norm_idle : assert property (@(posedge clk) disable iff (!checks_on || clear)
       !(norm_en_a || norm_en_b) || !(busy || qr_start || form_start));
 
 endmodule

@@ -709,12 +709,22 @@ module alder_lane #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge lane_clk) begin
+    if (flush) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Bank words are taken from the input registers exactly 5 cycles after
   // their read enable left the port register.
-  assert property (@(posedge lane_clk) flush || !arrive_a || $past(xa_rd_en, 5));
-  assert property (@(posedge lane_clk) flush || !arrive_b || $past(xb_rd_en, 5));
-  assert property (@(posedge lane_clk) flush || !(scheduler_push && control_push));
-  assert property (@(posedge lane_clk) flush || !(control_active && scheduler_busy));
+  assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !arrive_a || $past(xa_rd_en, 5));
+  assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !arrive_b || $past(xb_rd_en, 5));
+  assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !(scheduler_push && control_push));
+  assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !(control_active && scheduler_busy));
   assert property (@(posedge clk) MULTIPLIERS >= 2 && MULTIPLIERS <= 6);
 
 endmodule

@@ -497,7 +497,17 @@ module alder_lane_control #(
   assign skip = state == FormWait && form_valid && form_skip;
   assign saturated = rotated && result_saturated;
 
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // streams keep to their row period
-  assert property (@(posedge clk) flush || !(issue_gamma || issue_rotate) || rotator_ready);
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !(issue_gamma || issue_rotate) || rotator_ready);
 
 endmodule

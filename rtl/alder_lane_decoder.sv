@@ -76,7 +76,17 @@ module alder_lane_decoder (
     end
   end
 
-  assert property (@(posedge clk) flush || !valid_q || legal);
-  assert property (@(posedge clk) flush || !valid_q || !pending);
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !valid_q || legal);
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !valid_q || !pending);
 
 endmodule

@@ -53,9 +53,19 @@ module alder_lane_fifo #(
     end
   end
 
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // overflow, underflow and a pointer too narrow for the depth
   assert property (@(posedge clk) DEPTH <= (1 << POINTER_BITS));
-  assert property (@(posedge clk) clear || !push || !full || pop);
-  assert property (@(posedge clk) clear || !pop || not_empty);
+  assert property (@(posedge clk) disable iff (!checks_on) clear || !push || !full || pop);
+  assert property (@(posedge clk) disable iff (!checks_on) clear || !pop || not_empty);
 
 endmodule

@@ -195,10 +195,20 @@ module alder_lane_ring (
 
   assign end_sent = ring_out_valid && out_end;
 
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // queue and credit bounds
-  assert property (@(posedge clk) flush || !own_push || !own_full || send_own);
-  assert property (@(posedge clk) flush || reserved <= 3'(OwnDepth));
-  assert property (@(posedge clk) flush || credits <= 2'd2);
-  assert property (@(posedge clk) flush || !(in_valid_q && input_full && !input_pop));
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !own_push || !own_full || send_own);
+  assert property (@(posedge clk) disable iff (!checks_on) flush || reserved <= 3'(OwnDepth));
+  assert property (@(posedge clk) disable iff (!checks_on) flush || credits <= 2'd2);
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !(in_valid_q && input_full && !input_pop));
 
 endmodule

@@ -296,10 +296,20 @@ module alder_lane_scheduler (
 
   assign saturated = (rotation_ready && qr_saturated) || (result_push && result_saturated) || (whitening_ready && result_saturated);
 
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // packets arrive whole and in order
-  assert property (@(posedge clk) flush || !(state == Idle && !hold && packet_valid && !packet_first));
-  assert property (@(posedge clk) flush || !(entry_phase && packet_valid && packet_first));
-  assert property (@(posedge clk) flush || !entry_issue || packet_last == entry_final);
-  assert property (@(posedge clk) flush || !(result_valid && !result_command && result_scale && state != CalWait));
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !(state == Idle && !hold && packet_valid && !packet_first));
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !(entry_phase && packet_valid && packet_first));
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !entry_issue || packet_last == entry_final);
+  assert property (@(posedge clk) disable iff (!checks_on) flush || !(result_valid && !result_command && result_scale && state != CalWait));
 
 endmodule

@@ -270,6 +270,16 @@ module alder_sqrt (
   assign root_bits = bits_q;
   assign root_pow2 = pow2_q;
 
-  operand_range : assert property (@(posedge clk) disable iff (clear) !load || !operand[33]);
+  // The checks run from the first reset on: until it reaches the block,
+  // registers hold their start-up values, which gate-level runs make
+  // random. Only the checks read this flag, and synthesis removes it.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  operand_range : assert property (@(posedge clk) disable iff (!checks_on || clear) !load || !operand[33]);
 
 endmodule

@@ -43,6 +43,24 @@ name   = ["g_bank*/u_sram/addr0*", "g_bank*/u_sram/addr1*", "g_bank*/u_sram/wmas
 reason = "the SRAM's Liberty states 0.04 ns on its address and mask pins, below any cell's slew; the SDC's 1.0 ns limit holds them"
 
 # -----------------------------------------------------------------------------
+# Constant outputs and unread inputs of the register and result ports
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["out_type[2]"]
+reason = "result words carry types 0 to 3 only (Alder-CCE interface, section 1), so bit 2 of the 3-bit tag is always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "every register but ID is at most 16 bits wide and reads 0 above (Alder-CCE interface, section 2.2), so read-data bits 16 to 31 come from ID alone; these are the bits that are 0 in 0x414C4343"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a bit above bit 4 (Alder-CCE interface, section 2.2), so write-data bits 5 to 31 are ignored"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
