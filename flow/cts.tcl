@@ -54,13 +54,26 @@ proc clock_figures {label report} {
   }
 }
 
-# Registers on port paths, by their clock pins
+# Registers on port paths, by their clock pins. Scan ports are left out,
+# since scan_enable reaches every register and sign-off holds it constant.
 proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
   set registers {}
-  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     lappend registers [get_full_name [$pin instance]]
   }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     lappend registers [get_full_name [$pin instance]]
   }
   set registers [lsort -unique $registers]
@@ -114,6 +127,128 @@ proc port_delay_chain {} {
   }
 }
 
+# The clock buffers that drive a pin, back to the first cell that is not one
+proc buffers_before {iterm} {
+  set names {}
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return $names
+    }
+    set inst [$driver getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      return $names
+    }
+    lappend names [$inst getName]
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Register clock pins over a slew, with their slews
+proc slow_clock_pins {limit} {
+  set result {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend result [sta::sta_to_db_pin $pin] $slew
+    }
+  }
+  return $result
+}
+
+proc is_clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+# Leaf nets whose register clock pins are over the slew limit get a second
+# buffer beside the first, which takes the half of the loads farther from
+# it. Registers on a net that also drives clock buffers move to the nearest
+# of those buffers' nets.
+proc split_clock_leaves {limit cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set nets {}
+  foreach {iterm slew} [slow_clock_pins $limit] {
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set split 0
+  set moved 0
+  dict for {name net} $nets {
+    set driver ""
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[is_clock_buffer [$iterm getInst]]} {
+        # the tree builder's dummy loads have no output net
+        if {[[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+          lappend buffers [$iterm getInst]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[llength $buffers]} {
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        set best ""
+        foreach buffer $buffers {
+          lassign [$buffer getLocation] bx by
+          set distance [expr {abs($bx - $x) + abs($by - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+          }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+        incr moved
+      }
+      continue
+    }
+    set leaf [$driver getInst]
+    lassign [$leaf getLocation] lx ly
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend far [list [expr {abs($x - $lx) + abs($y - $ly)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -real -index 0 -decreasing $far] 0 [expr {[llength $far] / 2 - 1}]]
+    if {![llength $far]} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach item $far {
+      set sx [expr {$sx + [lindex $item 2]}]
+      set sy [expr {$sy + [lindex $item 3]}]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_split]
+    set out [odb::dbNet_create $block ${name}_split]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm X] connect $out
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $buffer setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "clock leaves: $split split, $moved registers moved to leaf nets"
+}
+
 # Clock pins of hardened blocks, which carry their own tree, leave the clock
 # net before the tree is built, so that the builder does not balance them
 # with the registers.
@@ -159,7 +294,9 @@ proc buffer_clock_port {cell} {
 # most spacing um between stages: down from the root, then across to the
 # pin. The blocks' own trees then start earlier than the registers' tree
 # ends. At ss a clkbuf_16 stage took 0.36 ns over 350 um and about 0.45 ns
-# over 800 um, so the stages are long.
+# over 800 um, so the stages are long. Each chain starts with a buffer
+# beside the root: with the first stages 800 um away, the root buffer drove
+# 0.53 pF at a 0.80 ns slew in the flat timing of record 10.
 proc attach_block_clocks {pins root cell spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -178,7 +315,7 @@ proc attach_block_clocks {pins root cell spacing} {
     set length [expr {abs($y0 - $y1) + abs($x1 - $x0)}]
     set stages [expr {int(ceil($length / $spacing))}]
     set net $root_net
-    for {set k 1} {$k <= $stages} {incr k} {
+    for {set k 0} {$k <= $stages} {incr k} {
       # position along the L-shaped path
       set along [expr {$length * $k / $stages}]
       if {$along <= abs($y0 - $y1)} {
@@ -235,6 +372,41 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 if {[llength $early_blocks]} {
   attach_block_clocks $detached $clock_root $root_buffer 800.0
 }
+
+# The builder treats a block's root gate as a macro sink, and put two
+# buffers between the clock port and the gate, and a third between the gate
+# and the register tree. Without them the lane's mean arrival fell from 4.21
+# to 3.61 ns at ss in a trial on the placed lane, and its spread from 0.88 to
+# 0.66 ns. The port registers are brought back to the mean below.
+if {![llength $early_blocks]} {
+  set block [ord::get_db_block]
+  set stripped {}
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set before [buffers_before [$inst findITerm CLK]]
+    if {![llength $before]} {
+      continue
+    }
+    set source [[[$block findInst [lindex $before end]] findITerm A] getNet]
+    if {[lsearch -exact [lmap bterm [$source getBTerms] {$bterm getName}] clk] < 0} {
+      continue
+    }
+    lappend stripped {*}$before
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+        lappend stripped [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[llength $stripped]} {
+    puts "root gate: [llength $stripped] buffers removed: $stripped"
+    remove_buffers {*}$stripped
+    repair_clock_nets
+  }
+}
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -245,6 +417,13 @@ set_propagated_clock [all_clocks]
 set clock_report [stage_file cts_clock.rpt]
 file delete $clock_report
 clock_figures tree $clock_report
+
+# Leaves are split below 0.1 ns at the slow corner in the placement
+# estimate: routed, the first layouts read 212 ps at tt on 14 lane clock
+# pins and 670 ps on 2 top pins, against 150 ps at sign-off.
+split_clock_leaves 0.1 $root_buffer
+detailed_placement
+estimate_parasitics -placement
 
 # The builder balances the few ungated registers on the port's own net
 # against the latest gated leaf, by a chain of delay buffers, which leaves
@@ -265,15 +444,32 @@ foreach buffer [lreverse [port_delay_chain]] {
   if {$offset <= $port_target} {
     break
   }
+  set inst [[ord::get_db_block] findInst $buffer]
+  set master [[$inst getMaster] getName]
+  set input [[[$inst findITerm A] getNet] getName]
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [$inst getLocation] x y
   remove_buffers $buffer
   estimate_parasitics -placement
   set trial [port_register_offset $port_pins]
   puts [format "port registers: %.3f ns from the mean without %s" $trial $buffer]
+  # A buffer too many comes back, and the trim ends
   if {$trial >= $offset} {
-    error "removing $buffer moved the port registers away from the mean"
+    insert_buffer -buffer_cell $master -net $input -load_pins [get_pins $loads] \
+      -location [list [um $x] [um $y]] -buffer_name $buffer
+    estimate_parasitics -placement
+    puts [format "port registers: %.3f ns from the mean with %s back" \
+      [port_register_offset $port_pins] $buffer]
+    break
   }
   set offset $trial
 }
+
 detailed_placement
 estimate_parasitics -placement
 clock_figures adjusted $clock_report

@@ -80,6 +80,15 @@ if {$step eq "global"} {
   # conb_1 beside some cells breaks npc.2 in the kit's deck
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+  # Global routing stopped with GRT-0183 (heap underflow) on a net of the
+  # lane's port-register delay chain during repair; it ran with the tree's
+  # non-default rules taken off the clock nets.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   pin_access
   set usage [stage_file groute_usage.rpt]
   tee -file $usage [list global_route -verbose -congestion_report_file [stage_file groute_congestion.rpt]]
