@@ -3,10 +3,15 @@
 # =============================================================================
 
 # Placement and routing repeat exactly only at one thread count, and every
-# stage reruns when the count changes, so it is fixed here. Two levels' runs
-# side by side take 12 of the machine's 15 cores.
-THREADS := 6
+# stage reruns when the count changes, so each level's count is fixed here.
+# The top runs while the lane's ECO stage runs, which together take 14 of
+# the machine's 15 cores.
+THREADS     := 6
+TOP_THREADS := 8
 export THREADS
+
+# A level's thread count: $(call threads,LEVEL)
+threads = $(if $(filter alder_cce,$(1)),$(TOP_THREADS),$(THREADS))
 
 LANE  := build/alder_lane
 TOP   := build/alder_cce
@@ -36,7 +41,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RUN_STAGE := python3 flow/run_stage.py
 
 # The flow's make, with a level's settings: $(call orfs,LEVEL)
-orfs = make --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) \
+orfs = make --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(call threads,$(1)) \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs
 
 # An openroad stage, rerun when its inputs change: $(call stage,LEVEL,NAME,SCRIPT,INPUTS)
@@ -56,7 +61,7 @@ eco = $(call stage,$(1),eco,flow/eco.tcl,$(2))
 # Final database, netlist and GDS from the ECO stage: $(call final,LEVEL,INPUTS)
 final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
           flow/$(1)/config.mk $(2) --out build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds -- \
-          flow/final.sh $(1)
+          env THREADS=$(call threads,$(1)) flow/final.sh $(1)
 
 # The lane's views at each corner, from a stage's database: $(call abstract,STAGE,DIR)
 abstract = mkdir -p $(2) && for corner in slow fast typical; do \

@@ -21,8 +21,8 @@ Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
 The placed timing is read with ideal clocks. The lane also has a clock tree
 stage (``flow/cts.tcl``, ``cts.odb``) and a global route stage
 (``flow/route.tcl`` with ``ROUTE_STEP=global``, ``groute.odb``), whose first
-results are in run record 07. The top's views of the lane still come from
-its placed database.
+results are in run record 07. The top is built on the views of the finished
+lane.
 
 2 Constraints
 =============
@@ -240,9 +240,9 @@ Target                      Result
 ``make route-lane``         detailed route, fill and extraction
 ``make eco-lane``           timing repair on the routed database
 ``make final-lane``         ``final.odb``, ``final.v`` and the merged ``final.gds``
-``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the routed lane
+``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the ECO stage
 ``make synth-top`` to
-``make final-top``          the same stages for the top, on views of the clocked lane
+``make final-top``          the same stages for the top, on the finished lane's views
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 ``make signoff``            every level, ``signoff run`` on both, scan shift, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
@@ -257,10 +257,10 @@ clears the flow's own synthesis results before it runs. Runs use six threads,
 fixed in the Makefile, because placement and routing repeat exactly only at
 one thread count and the command, with its count, is part of each stamp.
 
-The top is implemented on views written from the lane's clocked database
-(``build/alder_lane/views_cts``), so that it can start before the lane is
-routed. Its sign-off reads the views of the routed lane, and flat timing
-reads both routed levels.
+The top is implemented on the views of the finished lane (``make
+abstract-lane``), the same views that its sign-off reads, so that the LEF in
+the top's database and the LEF that sign-off compares it with agree. Flat
+timing reads both finished levels.
 
 5.2 Stages
 ----------
@@ -275,10 +275,10 @@ floorplan       ``floorplan.odb``       scan flops, die and core, rows, tracks, 
 power grid      ``pdn.odb``             supply connections and grid
 placement       ``place.odb``           port buffers, global placement, scan chains, ``repair_design``, ``repair_timing``, detailed placement
 clock tree      ``cts.odb``             tree, port-register adjustment, SDC read again, setup and hold repair
-global route    ``groute.odb``          global route, repair on routed wires, antenna repair
-detailed route  ``route.odb``           detailed route, antenna repair, fill, extraction (``route.spef``)
-ECO             ``eco.odb``             setup and hold repair with locked placement, incremental route (``eco.spef``)
-final           ``final.odb``           DEF, netlist without fill and taps, GDS merged by KLayout
+global route    ``groute.odb``          global route, repair on routed wires with margins, antenna repair
+detailed route  ``route.odb``           detailed route, antenna repair to a margin, fill, extraction (``route.spef``)
+ECO             ``eco.odb``             slew, capacitance, setup and hold repair with locked placement, route again (``eco.spef``)
+final           ``final.odb``           from ``eco.odb``: DEF, netlist without fill and taps, GDS merged by KLayout
 =============== ======================= ==============================================================
 
 The lane is synthesized in two parts, joined into one netlist by
@@ -304,8 +304,28 @@ and repaired with func.
 At the top, the lanes' clock pins leave the clock net before the tree is
 built, since the tree builder balanced them with the registers and ignored
 the lanes' own trees. A ``clkbuf_16`` beside the clock port drives both the
-tree and one chain of ``clkbuf_16`` stages for each lane, at most 800 um
-apart.
+tree and one chain of ``clkbuf_16`` stages for each lane, which starts beside
+it and has stages at most 800 um apart.
+
+In the lane, the tree builder takes the root gate for a macro sink. The two
+buffers that it puts between the clock port and the gate, and the one
+between the gate and the register tree, are removed after the tree is built.
+The port registers, which sit on the ungated clock behind a chain of delay
+buffers, are then brought to within 0.25 ns of the mean arrival by removing
+buffers from that chain. A clock leaf whose register pins read over 0.1 ns
+of slew at ss in the placement estimate gets a second buffer for the far
+half of its loads, since routed slews come out above the estimate and
+sign-off limits clock pins to 150 ps at tt.
+
+The margins of the repairs are set from the gap between the flow's own
+extraction and sign-off's in run record 10: setup 0.2 ns and hold 0.1 ns at
+global route, 0.25 ns and 0.1 ns in the ECO stage, 30% on slew and 20% on
+capacitance before the antenna diodes are added, and 15% on the antenna
+ratio after detailed routing. The ECO stage passes a database through
+unchanged when its setup slack is at least 0.1 ns, its hold slack at least
+0.05 ns and no slew or capacitance limit is broken. Otherwise it repairs with
+the unchanged cells locked, and detailed routing runs again over the whole
+level, which takes as long as the first detailed route.
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read

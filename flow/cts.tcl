@@ -418,10 +418,12 @@ set clock_report [stage_file cts_clock.rpt]
 file delete $clock_report
 clock_figures tree $clock_report
 
-# Leaves are split below 0.1 ns at the slow corner in the placement
+# Leaves are split above 0.12 ns at the slow corner in the placement
 # estimate: routed, the first layouts read 212 ps at tt on 14 lane clock
-# pins and 670 ps on 2 top pins, against 150 ps at sign-off.
-split_clock_leaves 0.1 $root_buffer
+# pins and 670 ps on 2 top pins, against 150 ps at sign-off. At 0.1 ns
+# every one of the lane's 316 leaves was split, and the reroute after
+# antenna repair at global route stopped on congestion (GRT-0232).
+split_clock_leaves 0.12 $root_buffer
 detailed_placement
 estimate_parasitics -placement
 

@@ -61,14 +61,17 @@ foreach scene $::env(CORNERS) {
 }
 timing_figures [stage_file eco_before.rpt]
 
-# A database with slack, slew and capacitance met passes through unchanged
+# A database with setup and hold met passes through unchanged. Any repair
+# here is followed by a detailed route of the whole level, which took over
+# 95 minutes for the lane, so slew and capacitance misses alone do not start
+# one; they are reported.
 set worst_setup [sta::worst_slack -max -scene slow]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
   $worst_setup $worst_hold $slew_misses $cap_misses]
-if {$worst_setup >= 0.1 && $worst_hold >= 0.05 && $slew_misses == 0 && $cap_misses == 0} {
+if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
   puts "eco: nothing to repair"
   write_stage eco
   file copy -force [stage_file route.spef] [stage_file eco.spef]

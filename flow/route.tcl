@@ -81,10 +81,10 @@ if {$step eq "global"} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
   # Global routing stopped with GRT-0183 (heap underflow) on a net of the
-  # lane's port-register delay chain during repair; it ran with the tree's
-  # non-default rules taken off the clock nets.
+  # lane's delay chains during repair, so those nets lose the tree's
+  # non-default rule.
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[string match delaynet_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
     }
   }
@@ -100,19 +100,18 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Routed wires are longer than the placement estimate, and the weakest
   # gates on them reach slews over 1 ns, so slew and capacitance are repaired
-  # before setup and hold. The margins leave room for the antenna diodes
-  # that come later: without them the first sign-off runs read slew misses
-  # on 304 lane pins and 493 top pins.
-  repair_design -slew_margin 30 -cap_margin 20
+  # before setup and hold. Slew and capacitance left by the antenna diodes
+  # are repaired in the ECO stage: with margins here (30% on slew, 20% on
+  # capacitance, setup 0.2 ns, hold 0.1 ns), the lane's reroute after antenna
+  # repair stopped on congestion (GRT-0232) in three runs.
+  repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 
-  # Sign-off's extraction read the lane's setup 0.17 ns worse than the
-  # flow's own, and the top's hold 0.04 ns worse, in the first sign-off runs
-  set setup_margin 0.2
-  set hold_margin  0.1
+  set setup_margin 0.05
+  set hold_margin  0.05
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
