@@ -116,7 +116,16 @@ foreach inst $locked {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# Around locked cells, five upsized flops in the dense row store found no
+# site (DPL-0036), so a failed legalization is tried again with every cell
+# free to move; the moved cells' nets are rerouted below.
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization with locked cells failed ($message), trying with all cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
