@@ -312,20 +312,21 @@ buffers that it puts between the clock port and the gate, and the one
 between the gate and the register tree, are removed after the tree is built.
 The port registers, which sit on the ungated clock behind a chain of delay
 buffers, are then brought to within 0.25 ns of the mean arrival by removing
-buffers from that chain. A clock leaf whose register pins read over 0.1 ns
+buffers from that chain. A clock leaf whose register pins read over 0.12 ns
 of slew at ss in the placement estimate gets a second buffer for the far
 half of its loads, since routed slews come out above the estimate and
-sign-off limits clock pins to 150 ps at tt.
+sign-off limits clock pins to 150 ps at tt. Registers on a branch net move to
+the nearest leaf. The tree's non-default rule is taken off the lane's delay
+chain nets before global routing, which otherwise stopped with GRT-0183.
 
-The margins of the repairs are set from the gap between the flow's own
-extraction and sign-off's in run record 10: setup 0.2 ns and hold 0.1 ns at
-global route, 0.25 ns and 0.1 ns in the ECO stage, 30% on slew and 20% on
-capacitance before the antenna diodes are added, and 15% on the antenna
-ratio after detailed routing. The ECO stage passes a database through
-unchanged when its setup slack is at least 0.1 ns, its hold slack at least
-0.05 ns and no slew or capacitance limit is broken. Otherwise it repairs with
-the unchanged cells locked, and detailed routing runs again over the whole
-level, which takes as long as the first detailed route.
+Antenna repair after detailed routing works to a margin of 15% on the ratio,
+since sign-off read nets over the limit that the flow's own check passed. The
+ECO stage passes a database through unchanged when the flow's own
+extraction reads no negative setup or hold slack. Otherwise it repairs slew,
+capacitance, setup (to 0.25 ns) and hold (to 0.1 ns) with the unchanged
+cells locked, and detailed routing then runs over the whole level. A trial
+on the lane of record 10 routed for 95 minutes, twice the first detailed
+route, and was stopped before it ended.
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read

@@ -95,6 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The weakest buffers stay out of the repair: in the first run of this stage
+# at the top, repair_design put clkbuf_1 repeaters on long lane-to-bank
+# nets, which the antenna diodes and the routed wires then loaded to slews
+# of 3 ns, and setup fell from +0.335 to -2.121 ns.
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1]
+
 global_route -start_incremental
 # Slew and capacitance first: the antenna diodes that routing added load
 # long nets, and the first sign-off runs read 304 slew misses in the lane
@@ -186,3 +192,11 @@ foreach scene $::env(CORNERS) {
   read_spef -corner $scene [stage_file eco.spef]
 }
 timing_figures [stage_file eco_timing.rpt]
+
+# A round that leaves setup or hold worse than it found them stops the flow
+set after_setup [sta::worst_slack -max -scene slow]
+set after_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
+if {$after_setup < min($worst_setup, 0.0) - 0.05 || $after_hold < min($worst_hold, 0.0) - 0.05} {
+  error [format "eco: setup %.3f ns and hold %.3f ns after repair, against %.3f and %.3f ns before" \
+    $after_setup $after_hold $worst_setup $worst_hold]
+}

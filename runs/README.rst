@@ -30,9 +30,13 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 09     alder_cce    global route    +0.382     0          +0.018 0        n/r   5,782,348 (71%)        09_top_tree_route
 10a    alder_lane   sign-off        -0.506     -22.95     +0.090 0        0     423,415 (57%)          10_first_signoff
 10b    alder_cce    sign-off        +0.595     0          -0.087 0        0     284,970 own cells      10_first_signoff
+11a    alder_lane   detailed route  -0.163     -1.833     +0.091 0        0     437,249 (57%)          11_rebuild
+11b    alder_cce    detailed route  +0.335     0          -0.030 0        0     5,781,749 (71%)        11_rebuild
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
 changed afterwards. Runs 05 and 07 ran on the RTL of commit 55a9ce0, which
 later commits changed only by an equivalent rewrite for Icarus and by the
 reset of the east port's type and data in the top.
+Runs 11a and 11b give the flow's own extraction after detailed routing,
+before their ECO stages, not sign-off figures.

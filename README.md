@@ -11,13 +11,19 @@ copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
 ![Top after global route, congestion](doc/figures/alder_cce_groute.png)
 
-The design is **not signed off**. This is the first full pass: both levels
-are placed, clocked and routed with stitched scan chains. The RTL is frozen
-(specification, section 11). The lane's whole sign-off run is OPEN (22 checks pass, 5 open) and the top's is FAIL, since its pending rows were written after the run (run record 10).
+The design is **not signed off**. Both levels are placed, clocked and routed
+with stitched scan chains, and the RTL is frozen (specification, section 11).
+The latest whole sign-off runs are those of run record 10: the lane's is
+OPEN (22 checks pass, 5 open) and the top's is FAIL, since its pending rows
+were written after the run. After them the assertions were made to wait for
+reset, which changed both netlists, so both levels were built again with a
+new lane clock tree and an ECO stage (run record 11). At this commit the
+rebuilt lane and top are routed and their ECO stages were still running, so
+no sign-off run of the rebuilt levels is recorded yet.
 
 ## Targets and results
 
-Layout and sign-off figures come from the flow at commit fcae0a3 (RTL of commit 328ff6e), run record 10; simulation figures from the same RTL.
+Layout and sign-off figures come from the flow at commit fcae0a3 (RTL of commit 328ff6e), run record 10, and flat timing and insertion from run record 11 on the sign-off outputs of record 10. Simulation figures come from the RTL of this commit, whose bench and function figures are unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,8 +38,8 @@ Layout and sign-off figures come from the flow at commit fcae0a3 (RTL of commit 
 | Die | aspect at most 1.4, channels at most 40 um | 3,310.04 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2 |
 | Lane WNS / hold at ss, ff | 0 / 0 | setup -0.506 ns (117 endpoints), hold +0.090 ns | sign-off, runs/10 |
 | Top WNS / hold at ss, ff | 0 / 0 | setup +0.595 ns, hold -0.087 ns (37 endpoints at ff) | sign-off, runs/10 |
-| Flat WNS / hold | 0 / 0 | not run | - |
-| Clock insertion | at most 6.0 ns at every flop and macro clock pin | not measured; top registers 3.8 to 4.5 ns at ss (tree stage), lane registers estimated up to about 7 ns | runs/09 |
+| Flat WNS / hold | 0 / 0 | setup -0.506 ns at ss, hold -0.235 ns at ss and -0.148 ns at ff | `flow/run_flat.sh timing`, runs/11 on record 10's outputs |
+| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 7.41 ns at ss (lane 3 flops); lanes 1 to 3 over, top flops 4.79 ns and SRAM pins 4.69 ns within; 2.71 ns at ff | `flow/run_flat.sh insertion`, runs/11 on record 10's outputs |
 | IR drop | at most 1.5% | 0.013% (lane), 0.043% (top) | sign-off, runs/10 |
 | Scan chains | ten, shift without error | PASS, ten chains of 1,848 to 2,437 flops, routed netlists | `tests/scan` |
 
@@ -56,27 +62,29 @@ Closed:
   chain changes clock branch, and a shift simulation of all ten chains.
 - Both levels placed, clocked, routed and streamed to GDS by `make`.
 - Bank read latency of all 64 pairs and the four-state reset simulation.
+- Flat timing and the insertion report, run on the sign-off outputs of
+  record 10 (both fail, figures above).
 
 Open (each stands in `signoff/pending` with its figure or reason):
-- Lane setup misses by 0.506 ns at ss. The ECO stage repaired it to
-  +0.029 ns in estimate but failed its placement check (upsized cells stayed
-  locked); the fix is written and not yet run, so the final stage takes the
-  routed database.
-- Top hold misses by 0.087 ns at ff into lane 3's ring inputs; the top was
-  built on views of the clocked lane.
-- Clock insertion: the lanes' own trees take 3.1 to 3.9 ns at ss and lane 3's
-  clock pin is reached at about 3.0 ns, so its registers are expected above
-  the 6.0 ns limit. The insertion report and flat timing were not run.
-- Gate-level simulation fails at both levels on assertions under seeded
-  start states (alder_bank's pointer clash in the lane's run, which fires at
-  the first edge before reset reaches its disable term; alder_lane.sv:714 in
-  the top's run, not yet traced).
-- Antenna (2 lane nets, 34 top nets), slew and capacitance limits after
-  routing, clock pin slew on a few pins, the lane's port-register skew
-  (0.321 ns against 0.3 ns), the top's unlisted constant outputs and unread
-  inputs, and 8 top wires touching the lane's edge in LVS.
-- The top's LEF of the lane comes from the clocked lane and differs from the
-  routed lane's in its obstructions.
+- The rebuilt levels have no recorded sign-off run yet. Their ECO stages
+  route the whole level again, which takes over an hour a level.
+- Lane setup: -0.163 ns at ss in the flow's own extraction of the rebuilt
+  lane (record 10: -0.506 ns at sign-off). The ECO stage repairs it.
+- Top hold: -0.030 ns at ff in the flow's own extraction of the rebuilt top
+  (record 10: -0.087 ns at sign-off), repaired by its ECO stage. Flat hold of
+  record 10 was -0.235 ns at ss into the lanes' ring inputs.
+- Clock insertion: 7.41 ns at lane 3's flops at ss on record 10's layout.
+  The rebuilt lane's own tree takes 3.06 to 3.80 ns at ss in the tree stage
+  (record 10: 3.57 to 4.45 ns), and lane 3's clock pin is reached at about
+  3.2 ns, so lanes 2 and 3 are expected to stay over 6.0 ns.
+- Gate-level simulation of record 10 failed on assertions under seeded
+  start states. The assertions now wait for reset; the top's synthesized
+  netlist passes from all four start states, and the final netlists of the
+  rebuilt levels are not yet simulated.
+- Antenna, slew and capacitance limits after routing, clock pin slew, the
+  lane's port-register skew and LVS at the lane's edge, as listed for
+  record 10. The top's constant outputs and unread inputs are now listed
+  with their reasons.
 
 ## Use
 
