@@ -324,7 +324,9 @@ since sign-off read nets over the limit that the flow's own check passed. The
 ECO stage passes a database through unchanged when the flow's own
 extraction reads no negative setup or hold slack. Otherwise it repairs slew,
 capacitance, setup (to 0.25 ns) and hold (to 0.1 ns) with the unchanged
-cells locked, and detailed routing then runs over the whole level. A trial
+cells locked, keeping ``clkbuf_1`` and ``buf_1`` out of the repair, and
+detailed routing then runs over the whole level. The stage fails when it
+leaves setup or hold more than 0.05 ns worse than it found them. A trial
 on the lane of record 10 routed for 95 minutes, twice the first detailed
 route, and was stopped before it ended.
 

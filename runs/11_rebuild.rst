@@ -139,8 +139,15 @@ at ff) but setup at -2.121 ns: repair_design had put ``clkbuf_1`` repeaters
 on long lane-to-bank write-data nets (``wire14745``, 0.159 pF at a 2.9 ns
 slew after routing), which the global-route estimate had passed. The stage
 now keeps ``clkbuf_1`` and ``buf_1`` out of its repairs, and fails when it
-leaves setup or hold more than 0.05 ns worse than it found them. Both ECO
-stages were started again with that change when this record was written.
+leaves setup or hold more than 0.05 ns worse than it found them.
+
+Run again with that change, the top's ECO stage (16 minutes) rerouted 1,286
+nets, added 461 antenna diodes and ended at setup +0.195 ns at ss and hold
++0.311 ns at ss and +0.094 ns at ff, in the flow's own extraction. The
+lane's ECO stage, run again at the same time, was at its third detailed
+route iteration (25,167 violations) after 40 minutes when this record was
+written, and was stopped with the session, so the lane has no final
+database of the new RTL and the top no final GDS.
 
 7 Not run
 =========

@@ -32,11 +32,12 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 10b    alder_cce    sign-off        +0.595     0          -0.087 0        0     284,970 own cells      10_first_signoff
 11a    alder_lane   detailed route  -0.163     -1.833     +0.091 0        0     437,249 (57%)          11_rebuild
 11b    alder_cce    detailed route  +0.335     0          -0.030 0        0     5,781,749 (71%)        11_rebuild
+11c    alder_cce    ECO             +0.195     0          +0.094 0        0     not kept               11_rebuild
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
 changed afterwards. Runs 05 and 07 ran on the RTL of commit 55a9ce0, which
 later commits changed only by an equivalent rewrite for Icarus and by the
 reset of the east port's type and data in the top.
-Runs 11a and 11b give the flow's own extraction after detailed routing,
-before their ECO stages, not sign-off figures.
+Runs 11a to 11c give the flow's own extraction after detailed routing and
+after the top's ECO stage, not sign-off figures.

@@ -18,8 +18,11 @@ OPEN (22 checks pass, 5 open) and the top's is FAIL, since its pending rows
 were written after the run. After them the assertions were made to wait for
 reset, which changed both netlists, so both levels were built again with a
 new lane clock tree and an ECO stage (run record 11). At this commit the
-rebuilt lane and top are routed and their ECO stages were still running, so
-no sign-off run of the rebuilt levels is recorded yet.
+rebuilt lane is routed (setup -0.163 ns in the flow's own extraction) and
+its ECO stage did not finish; the rebuilt top passed its ECO stage (setup
++0.195 ns, hold +0.094 ns at ff, flow's own extraction) but has no final
+GDS without the lane's. No sign-off run of the rebuilt levels is recorded
+yet.
 
 ## Targets and results
 
@@ -66,13 +69,16 @@ Closed:
   record 10 (both fail, figures above).
 
 Open (each stands in `signoff/pending` with its figure or reason):
-- The rebuilt levels have no recorded sign-off run yet. Their ECO stages
-  route the whole level again, which takes over an hour a level.
+- The rebuilt levels have no recorded sign-off run yet. The ECO stage
+  routes the whole level again, which takes over an hour for the lane, and
+  the lane's did not finish. The rows of `signoff/pending` still describe
+  the layouts of record 10.
 - Lane setup: -0.163 ns at ss in the flow's own extraction of the rebuilt
   lane (record 10: -0.506 ns at sign-off). The ECO stage repairs it.
 - Top hold: -0.030 ns at ff in the flow's own extraction of the rebuilt top
-  (record 10: -0.087 ns at sign-off), repaired by its ECO stage. Flat hold of
-  record 10 was -0.235 ns at ss into the lanes' ring inputs.
+  before its ECO stage and +0.094 ns after it (record 10: -0.087 ns at
+  sign-off). Flat hold of record 10 was -0.235 ns at ss into the lanes' ring
+  inputs.
 - Clock insertion: 7.41 ns at lane 3's flops at ss on record 10's layout.
   The rebuilt lane's own tree takes 3.06 to 3.80 ns at ss in the tree stage
   (record 10: 3.57 to 4.45 ns), and lane 3's clock pin is reached at about
