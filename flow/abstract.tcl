@@ -11,10 +11,10 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-# The view comes from the placed, clocked or routed database
+# The view comes from the placed, clocked, routed or final database
 set source $::env(ABSTRACT_STAGE)
-if {$source ni {place cts route eco}} {
-  error "ABSTRACT_STAGE is $source, not place, cts, route or eco"
+if {$source ni {place cts route eco final}} {
+  error "ABSTRACT_STAGE is $source, not place, cts, route, eco or final"
 }
 read_db [stage_file $source.odb]
 if {$source ne "place"} {
@@ -30,7 +30,7 @@ rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$source in {route eco}} {
+if {$source in {route eco final}} {
   read_spef [stage_file $source.spef]
 } else {
   estimate_parasitics -placement

@@ -290,31 +290,43 @@ proc buffer_clock_port {cell} {
   return $root
 }
 
-# Each block's clock pin gets a chain of its own from the root buffer, at
-# most spacing um between stages: down from the root, then across to the
-# pin. The blocks' own trees then start earlier than the registers' tree
-# ends. At ss a clkbuf_16 stage took 0.36 ns over 350 um and about 0.45 ns
-# over 800 um, so the stages are long. Each chain starts with a buffer
-# beside the root: with the first stages 800 um away, the root buffer drove
-# 0.53 pF at a 0.80 ns slew in the flat timing of record 10.
+# Each block's clock pin gets a chain of its own from the clock port, at most
+# spacing um between stages: down from the root, then across to the pin. The
+# chain's first buffer sits beside the root on the port's own net, so that
+# the chains do not wait for the root buffer, which drives the trees of the
+# registers and the banks (0.41 pF, 0.55 ns at ss in the ECO stage of run
+# record 11). Every chain has as many stages as the longest, which brings the
+# blocks' clock pins close together. In trials on the top's placed database
+# (placement estimate, ss) the lanes' pins were reached at 1.70, 2.12, 2.53
+# and 2.94 ns with chains from the root buffer at 800 um; with chains from
+# the port at 1300 um, 2 stages each, at 1.25, 1.47, 1.68 and 1.89 ns; at
+# 1000 um, 3 stages each, at 1.44 to 2.09 ns.
 proc attach_block_clocks {pins root cell spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set root_net [[$root findITerm X] getNet]
+  set port_net [[$block findBTerm clk] getNet]
   lassign [$root getLocation] x0 y0
   set x0 [um $x0]
   set y0 [um $y0]
-  set count 0
 
-  set index 0
+  # Each pin's path and the stage count of the longest
+  set paths {}
+  set stages 1
   foreach item $pins {
     lassign $item iterm old_net
     set box [$iterm getBBox]
     set x1 [expr {[um [$box xMin]] - 10.0}]
     set y1 [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set length [expr {abs($y0 - $y1) + abs($x1 - $x0)}]
-    set stages [expr {int(ceil($length / $spacing))}]
-    set net $root_net
+    set stages [expr {max($stages, int(ceil($length / $spacing)))}]
+    lappend paths [list $iterm $old_net $x1 $y1 $length]
+  }
+
+  set count 0
+  set index 0
+  foreach path $paths {
+    lassign $path iterm old_net x1 y1 length
+    set net $port_net
     for {set k 0} {$k <= $stages} {incr k} {
       # position along the L-shaped path
       set along [expr {$length * $k / $stages}]
@@ -370,7 +382,7 @@ if {[llength $early_blocks]} {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $root_buffer -buf_list $buffers
 if {[llength $early_blocks]} {
-  attach_block_clocks $detached $clock_root $root_buffer 800.0
+  attach_block_clocks $detached $clock_root $root_buffer 1300.0
 }
 
 # The builder treats a block's root gate as a macro sink, and put two

@@ -5,6 +5,29 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage eco
+
+# A net named like an instance makes SPEF ambiguous: a node "name:index" is
+# read as a pin of the instance, and OpenSTA dropped the nodes of every
+# split clock leaf (STA-1652) in the route and ECO extractions, where the
+# split buffer and its output net share a name. Such nets are renamed.
+proc rename_shadowed_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL"} {
+      error "cannot rename net $name: $new exists"
+    }
+    $net rename $new
+    incr renamed
+  }
+  puts "final: $renamed nets named like an instance renamed"
+}
+rename_shadowed_nets
 write_db [stage_file final.odb]
 
 # The GDS merge reads the DEF from the flow's results folder
@@ -12,3 +35,9 @@ write_def $::env(RESULTS_DIR)/6_final.def
 
 # Hand-off netlist without fill, taps or other cells that have no function
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [stage_file final.v]
+
+# Parasitics of the final database, with the renamed nets, for the lane's
+# views and the hand-off. One rule set serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file final.spef]
