@@ -58,11 +58,12 @@ route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
 # Timing repair on the routed database: $(call eco,LEVEL,INPUTS)
 eco = $(call stage,$(1),eco,flow/eco.tcl,$(2))
 
-# Final database, netlist, parasitics and GDS from the ECO stage: $(call final,LEVEL,INPUTS)
+# Final database, netlist, parasitics and GDS from a stage:
+# $(call final,LEVEL,STAGE,INPUTS)
 final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
-          flow/$(1)/config.mk $(2) --out build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds \
-          build/$(1)/final.spef -- \
-          env THREADS=$(call threads,$(1)) flow/final.sh $(1)
+          flow/$(1)/config.mk build/$(1)/$(2).odb $(3) --out build/$(1)/final.odb build/$(1)/final.v \
+          build/$(1)/final.gds build/$(1)/final.spef -- \
+          env THREADS=$(call threads,$(1)) FINAL_SOURCE=$(2) flow/final.sh $(1)
 
 # The lane's views at each corner, from a stage's database: $(call abstract,STAGE,DIR)
 abstract = mkdir -p $(2) && for corner in slow fast typical; do \
@@ -127,8 +128,17 @@ route-lane: groute-lane
 eco-lane: route-lane
 	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
 
-final-lane: eco-lane
-	$(call final,alder_lane,$(LANE)/eco.odb)
+# The lane's final database comes from its ECO stage. LANE_FINAL_SOURCE=route
+# takes the routed database instead, when the ECO stage is left out (run
+# record 12: its detailed route over the whole lane still had 9 violations
+# after 41 iterations and 3.5 hours).
+LANE_FINAL_SOURCE ?= eco
+ifeq ($(filter route eco,$(LANE_FINAL_SOURCE)),)
+$(error LANE_FINAL_SOURCE is $(LANE_FINAL_SOURCE), not route or eco)
+endif
+
+final-lane: $(LANE_FINAL_SOURCE)-lane
+	$(call final,alder_lane,$(LANE_FINAL_SOURCE))
 
 # Each corner's view is written in a session of its own
 abstract-lane-views: $(LANE_VIEW_STAGE)-lane
@@ -170,7 +180,7 @@ eco-top: route-top
 
 # The merged GDS holds the lane's routed layout
 final-top: eco-top final-lane
-	$(call final,alder_cce,$(TOP)/eco.odb $(LANE)/final.gds)
+	$(call final,alder_cce,eco,$(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -303,9 +303,15 @@ and repaired with func.
 
 At the top, the lanes' clock pins leave the clock net before the tree is
 built, since the tree builder balanced them with the registers and ignored
-the lanes' own trees. A ``clkbuf_16`` beside the clock port drives both the
-tree and one chain of ``clkbuf_16`` stages for each lane, which starts beside
-it and has stages at most 800 um apart.
+the lanes' own trees. A ``clkbuf_16`` beside the clock port drives the
+tree of the registers and banks. Each lane has a chain of ``clkbuf_16``
+stages of its own, whose first buffer stands beside that root on the port's
+own net, so that the chains do not wait for the loaded root. Every chain has
+as many stages as the longest at 1300 um a stage at most, two at this
+outline, which brings the four lanes' clock pins within 0.63 ns of each
+other at ss (1.17 to 1.80 ns after detailed routing, flow extraction, run
+record 12; record 10's chains from the root at 800 um reached them at 1.63
+to 3.21 ns).
 
 In the lane, the tree builder takes the root gate for a macro sink. The two
 buffers that it puts between the clock port and the gate, and the one
@@ -318,11 +324,15 @@ half of its loads, since routed slews come out above the estimate and
 sign-off limits clock pins to 150 ps at tt. Registers on a branch net move to
 the nearest leaf. The tree's non-default rule is taken off the lane's delay
 chain nets before global routing, which otherwise stopped with GRT-0183.
+The split buffer and its net share a name, which makes SPEF ambiguous, so
+the final stage renames such nets and extracts ``final.spef`` again; the
+route and ECO stages' own extractions drop those nets' internal nodes.
 
 Antenna repair after detailed routing works to a margin of 15% on the ratio,
 since sign-off read nets over the limit that the flow's own check passed. The
 ECO stage passes a database through unchanged when the flow's own
-extraction reads no negative setup or hold slack. Otherwise it repairs slew,
+extraction reads no negative setup or hold slack, even with slew or
+capacitance misses left. Otherwise it repairs slew,
 capacitance, setup (to 0.25 ns) and hold (to 0.1 ns) with the unchanged
 cells locked, keeping ``clkbuf_1`` and ``buf_1`` out of the repair, and
 detailed routing then runs over the whole level. The stage fails when it

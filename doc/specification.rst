@@ -430,9 +430,9 @@ Outer bank column (banks 4 to 7)          683.10 um
 Channel                                   60.00 um
 Inner bank column (banks 0 to 3)          683.10 um
 Band of top logic                         420.48 um
-Lane                                      1,423.24 um
+Lane                                      1,421.40 um
 Die margin                                10.00 um
-Die width                                 3,310.04 um
+Die width                                 3,308.20 um
 ========================================= ===================
 
 ========================================= ===================
@@ -446,7 +446,10 @@ Die margin                                10.00 um
 Die height                                2,498.80 um
 ========================================= ===================
 
-The die is 3,310.04 by 2,498.80 um (8.27 mm2), with an aspect of 1.32. The
+The die is 3,308.20 by 2,498.80 um (8.27 mm2), with an aspect of 1.32.
+The lane's width follows its synthesized netlist at 50% utilization: the
+rebuilt lane of run record 11 is 1,421.40 um wide, 1.84 um narrower than
+before. The
 top's own cells fill about a tenth of the core area that the macros leave,
 so the outline is set by the lanes and the banks.
 

@@ -4,7 +4,16 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage eco
+# The ECO stage's database, or another stage's where FINAL_SOURCE names it
+set source eco
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+  set source $::env(FINAL_SOURCE)
+}
+if {$source ni {route eco}} {
+  error "FINAL_SOURCE is $source, not route or eco"
+}
+puts "final: from the $source stage"
+read_stage $source
 
 # A net named like an instance makes SPEF ambiguous: a node "name:index" is
 # read as a pin of the instance, and OpenSTA dropped the nodes of every

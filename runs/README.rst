@@ -33,11 +33,16 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 11a    alder_lane   detailed route  -0.163     -1.833     +0.091 0        0     437,249 (57%)          11_rebuild
 11b    alder_cce    detailed route  +0.335     0          -0.030 0        0     5,781,749 (71%)        11_rebuild
 11c    alder_cce    ECO             +0.195     0          +0.094 0        0     not kept               11_rebuild
+12a    alder_cce    detailed route  +0.624     0          +0.033 0        0     not kept               12_second_signoff
+12b    alder_lane   sign-off        -0.351     -7.219     +0.104 0        0     424,296 (57%)          12_second_signoff
+12c    alder_cce    sign-off        +1.085     0          -0.003 0        0     283,353 own cells      12_second_signoff
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
 changed afterwards. Runs 05 and 07 ran on the RTL of commit 55a9ce0, which
 later commits changed only by an equivalent rewrite for Icarus and by the
 reset of the east port's type and data in the top.
-Runs 11a to 11c give the flow's own extraction after detailed routing and
-after the top's ECO stage, not sign-off figures.
+Runs 11a to 11c and 12a give the flow's own extraction after detailed
+routing and after the top's ECO stage, not sign-off figures. Sign-off also reads hold at tt: run 12c
+read -0.0104 ns there. In run 12 the lane is the routed lane without its
+ECO stage.
