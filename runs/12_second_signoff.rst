@@ -192,3 +192,31 @@ current; the lane's clock stage was run again and gave the same database.
 
 The flow's figures above come from the stage logs, which are not kept in
 the repository.
+
+8 Recorded runs
+===============
+
+With the pending rows rewritten, both runs were repeated with ``--record``
+on the same databases (lane at ``-j 5``, top at ``-j 7``, side by side),
+and their figures are in ``runs/signoff.csv``:
+
+- ``alder_lane``: SIGNOFF OPEN, 22 checks pass; open: rtl, antenna, slack,
+  clocks, electrical (``runs/signoff_12/alder_lane.txt``).
+- ``alder_cce``: SIGNOFF OPEN, 25 checks pass; open: antenna, lvs, slack,
+  electrical, levels (``runs/signoff_12/alder_cce.txt``).
+
+Their figures equal those of the first runs in section 5.
+
+9 Not done
+==========
+
+- The lane's ECO stage: its legalization with locked cells fails, and its
+  retry with every cell free leads to a detailed route over the whole lane
+  that did not converge. The lane's setup, slew, capacitance and antenna
+  misses wait for it.
+- The top's slew and capacitance misses and its one hold miss: the ECO
+  stage passes a level through while setup and hold are met in the flow's
+  extraction, and sign-off read hold 0.037 ns worse than the flow did.
+- The lane's ``rtl`` miss is not traced.
+- The route and ECO stages still time the split clock leaves without their
+  internal nodes (section 2).

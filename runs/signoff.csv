@@ -1,15 +1,29 @@
 name,figure,value
+alder_cce,bench_sample_cycles,163.41
+alder_cce,bench_sweep_cycles,32600.4
+alder_cce,cell_area_um2,283353
+alder_cce,core_area_um2,8.1476e+06
+alder_cce,die_area_um2,8.26653e+06
+alder_cce,excepted_endpoints,0
+alder_cce,exceptions,2
+alder_cce,hold_slack_ns,-0.0104
+alder_cce,period_ns,12.2
+alder_cce,power_mw,112.007
+alder_cce,setup_slack_ns,1.08541
+alder_cce,synth_cells,21757
+alder_cce,timed_endpoints,21424
+alder_cce,wire_length_um,2.67298e+06
 alder_lane,bench_sample_cycles,163.41
 alder_lane,bench_sweep_cycles,32600.4
-alder_lane,cell_area_um2,423415
-alder_lane,core_area_um2,772078
-alder_lane,die_area_um2,794737
+alder_lane,cell_area_um2,424296
+alder_lane,core_area_um2,771072
+alder_lane,die_area_um2,793710
 alder_lane,excepted_endpoints,0
 alder_lane,exceptions,2
-alder_lane,hold_slack_ns,0.089681
+alder_lane,hold_slack_ns,0.104178
 alder_lane,period_ns,12.2
-alder_lane,power_mw,40.1042
-alder_lane,setup_slack_ns,-0.505663
-alder_lane,synth_cells,44594
+alder_lane,power_mw,39.9019
+alder_lane,setup_slack_ns,-0.350685
+alder_lane,synth_cells,44561
 alder_lane,timed_endpoints,25622
-alder_lane,wire_length_um,2.04956e+06
+alder_lane,wire_length_um,2.05589e+06

@@ -15,16 +15,16 @@ The design is **not signed off**. Both levels are placed, clocked, routed
 and streamed to GDS with stitched scan chains, and the RTL is frozen
 (specification, section 11). The latest whole sign-off runs are those of
 run record 12, recorded in `runs/signoff.csv`, on the flow of commit
-1e84040 with the Makefile change of the commit that adds the record: the
-lane is FAIL on its `rtl` check and otherwise OPEN, the top is OPEN (see
-the run table in `runs/README.rst` for the verdicts of the recorded runs).
+28e3c71: both are SIGNOFF OPEN (lane: 22 checks pass, open rtl, antenna,
+slack, clocks, electrical; top: 25 pass, open antenna, lvs, slack,
+electrical, levels).
 The lane in them is the routed lane without its ECO stage, whose detailed
 route did not converge (run record 12, section 3).
 
 ## Targets and results
 
 Layout, sign-off, flat timing, insertion and scan figures come from run
-record 12: the flow of commit 1e84040 on the RTL of commit 09ce225, lane
+record 12: the flow of commit 28e3c71 on the RTL of commit 09ce225, lane
 final from its routed database (`LANE_FINAL_SOURCE=route`). Simulation
 figures come from the RTL of this commit.
 
