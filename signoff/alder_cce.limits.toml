@@ -67,3 +67,8 @@ max = 170
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 40000
+
+# Outline fixed at RTL freeze: 3,308.20 x 2,498.80 um (specification, section 10.2)
+[[goal]]
+figure = "die_area_um2"
+max = 8266531
