@@ -404,6 +404,10 @@ Core width                                1,412.20 um
 Die                                       1,423.24 x 558.40 um
 ========================================= ===================
 
+The width above was fixed at RTL freeze and is kept. The netlist of run
+record 13, in which the diagonal cell is flattened in synthesis, fills
+46.9% of that core.
+
 The height is the free figure. A lane of the banks' pitch (about 436 um)
 would be about 1,780 um wide and the top's aspect about 1.8, above the
 limit of 1.4.
@@ -491,4 +495,18 @@ Checks start at reset     Gate-level simulation from random and all-ones start
                           the assertions and is removed in synthesis, but the
                           netlists of both levels changed with the assertions, so
                           both levels were built again (record 11).
+Shared ports by state     The lane's row-store read port and own-FIFO data follow
+                          the control's state register instead of its accept
+                          decision. In the sign-off run of record 12 the path
+                          from the rotator's ``sum_valid`` through accept, the
+                          read select, the row-store multiplexer and the FIFO's
+                          data missed setup by 0.351 ns at ss on 62 endpoints.
+                          Neither source reads or pushes in the accept cycle,
+                          which an assertion in ``alder_lane`` checks.
+Packed factor registers   The diagonal cell's three-entry operand and factor
+                          registers are packed arrays. Synthesis made memories of
+                          the unpacked ones and widened their ports, so the
+                          netlist named two entries as one 36-bit word and the
+                          RTL equivalence check of record 12 paired 134
+                          registers wrongly. The logic is unchanged.
 ========================= ==========================================================

@@ -197,7 +197,13 @@ module alder_diag (
   logic [4:0]  root_bits;
   logic        root_pow2;
 
-  logic signed [17:0] operand_q [3];
+  // The three-entry registers below are packed arrays: an unpacked one
+  // becomes a memory in synthesis, whose word registers the synthesized
+  // netlist names differently from the RTL once memory ports are widened,
+  // and the RTL equivalence check then pairs the wrong registers. Their
+  // entries are only moved and shifted left, never compared or extended,
+  // so they carry no sign.
+  logic [2:0][17:0] operand_q;
   logic [16:0] divisor;
   logic [16:0] inv;
   logic [4:0]  shift;
@@ -238,8 +244,8 @@ module alder_diag (
   // While idle the multipliers square the port operands of a QR start or of
   // the norm words. While busy they take the operand registers, or the
   // reciprocal as the second factor.
-  logic signed [17:0] factor_a_q [3];
-  logic signed [17:0] factor_b_q [3];
+  logic [2:0][17:0]   factor_a_q;
+  logic [2:0][17:0]   factor_b_q;
   logic signed [17:0] port_operand [4];
   logic signed [17:0] mult_a [4];
   logic signed [17:0] mult_b [4];

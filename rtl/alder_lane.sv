@@ -323,6 +323,7 @@ module alder_lane #(
   logic [31:0]        result_x;
   logic               result_saturated;
   logic               control_active;
+  logic               control_owner;
 
   alder_lane_rotator #(
     .MULTIPLIERS (MULTIPLIERS)
@@ -569,6 +570,7 @@ module alder_lane #(
     .flush            (flush),
     .lane_id          (lane_id_q),
     .active           (control_active),
+    .owner            (control_owner),
     .pending          (command_pending),
     .freeze           (op_freeze),
     .ident            (op_ident),
@@ -663,8 +665,14 @@ module alder_lane #(
   // ---------------------------------------------------------------------------
   // The control takes a command only while the scheduler and the rotator are
   // idle, and the scheduler starts no packet while a command waits or runs.
-  assign read_row = control_active ? control_read_row : scheduler_read_row;
-  assign read_slot = control_active ? control_read_slot : scheduler_read_slot;
+  // The row store's read port and the own FIFO's data follow the control's
+  // state register, not its accept decision: in run record 12 the path from
+  // the rotator's sum_valid through accept, the read port's select, the row
+  // store's read multiplexer and the own FIFO's data missed setup by
+  // 0.351 ns at ss. In the accept cycle neither source reads or pushes (the
+  // check at the end of this module).
+  assign read_row = control_owner ? control_read_row : scheduler_read_row;
+  assign read_slot = control_owner ? control_read_slot : scheduler_read_slot;
 
   assign issue_rotate = scheduler_issue_rotate || control_issue_rotate;
   assign issue_r = control_active ? control_issue_r : scheduler_issue_r;
@@ -676,11 +684,11 @@ module alder_lane #(
 
   assign own_reserve = scheduler_reserve || control_reserve;
   assign own_push = scheduler_push || control_push;
-  assign own_data = control_active ? control_data : scheduler_data;
-  assign own_kind = control_active ? control_kind : scheduler_kind;
-  assign own_row = control_active ? control_row : scheduler_row;
-  assign own_first = control_active ? control_first : scheduler_first;
-  assign own_last = control_active ? control_last : scheduler_last;
+  assign own_data = control_owner ? control_data : scheduler_data;
+  assign own_kind = control_owner ? control_kind : scheduler_kind;
+  assign own_row = control_owner ? control_row : scheduler_row;
+  assign own_first = control_owner ? control_first : scheduler_first;
+  assign own_last = control_owner ? control_last : scheduler_last;
 
   assign write_a = control_active ? control_write_a : bank_write_a;
   assign write_b = control_active ? control_write_b : bank_write_b;
@@ -725,6 +733,11 @@ module alder_lane #(
   assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !arrive_b || $past(xb_rd_en, 5));
   assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !(scheduler_push && control_push));
   assert property (@(posedge lane_clk) disable iff (!checks_on) flush || !(control_active && scheduler_busy));
+  // In the cycle that accepts a command (active, not yet owner), nothing
+  // pushes into the own FIFO and the scheduler issues no rotation, so the
+  // row store's read data and the FIFO's data are read by neither source.
+  assert property (@(posedge lane_clk) disable iff (!checks_on)
+      flush || control_owner || !control_active || (!own_push && !scheduler_issue_rotate));
   assert property (@(posedge clk) MULTIPLIERS >= 2 && MULTIPLIERS <= 6);
 
 endmodule

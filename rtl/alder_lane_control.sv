@@ -8,6 +8,7 @@ module alder_lane_control #(
   input  logic               flush,
   input  logic [1:0]         lane_id,
   output logic               active,
+  output logic               owner,
 
   input  logic               pending,
   input  logic               freeze,
@@ -129,6 +130,11 @@ module alder_lane_control #(
   state_t state;
 
   assign active = state != Idle || accept;
+  // Owner of the row store's read port and of the own FIFO's write port: a
+  // decode of the state register alone. In the cycle that accepts a command
+  // the control still reads and pushes nothing, so these ports need not wait
+  // for accept, which depends on the rotator's idle flag late in the cycle.
+  assign owner = state != Idle;
   assign accept = state == Idle && pending && !scheduler_busy && rotator_idle;
 
   // ---------------------------------------------------------------------------
