@@ -167,7 +167,7 @@ place-top: floorplan-top
 	$(call stage,alder_cce,place,flow/place.tcl,flow/scan.tcl $(TOP_SDC) $(TOP)/pdn.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 cts-top: place-top
-	$(call stage,alder_cce,cts,flow/cts.tcl,$(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))
+	$(call stage,alder_cce,cts,flow/cts.tcl,flow/alder_cce/sram_buffers.tcl $(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 groute-top: cts-top
 	$(call route,alder_cce,global,$(TOP_SDC) $(TOP)/cts.odb $(TOP_VIEWS) $(LANE_VIEWS))
@@ -176,7 +176,8 @@ route-top: groute-top
 	$(call route,alder_cce,detailed,$(TOP_SDC) $(TOP)/groute.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 eco-top: route-top
-	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS))
+	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS) \
+	  $(LANE_VIEWS_DIR)/alder_lane_typical.lib)
 
 # The merged GDS holds the lane's routed layout
 final-top: eco-top final-lane

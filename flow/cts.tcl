@@ -169,12 +169,16 @@ proc is_clock_buffer {inst} {
 # buffer beside the first, which takes the half of the loads farther from
 # it. Registers on a net that also drives clock buffers move to the nearest
 # of those buffers' nets.
-proc split_clock_leaves {limit cell} {
+# Only nets with an over-limit pin of an instance whose name matches the
+# pattern are split.
+proc split_clock_leaves {limit cell {pattern *}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set nets {}
   foreach {iterm slew} [slow_clock_pins $limit] {
-    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
   }
   set split 0
   set moved 0
@@ -232,8 +236,14 @@ proc split_clock_leaves {limit cell} {
       set sx [expr {$sx + [lindex $item 2]}]
       set sy [expr {$sy + [lindex $item 3]}]
     }
-    set buffer [odb::dbInst_create $block $master ${name}_split]
-    set out [odb::dbNet_create $block ${name}_split]
+    # The new net's name differs from the buffer's, since a net named like
+    # an instance breaks the reading of extracted parasitics (STA-1652)
+    set stem ${name}_split
+    for {set k 1} {[$block findInst $stem] ne "NULL" || [$block findNet ${stem}_net] ne "NULL"} {incr k} {
+      set stem ${name}_split$k
+    }
+    set buffer [odb::dbInst_create $block $master $stem]
+    set out [odb::dbNet_create $block ${stem}_net]
     $out setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm X] connect $out
@@ -368,6 +378,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # conb_1 beside some cells breaks npc.2 in the kit's deck
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# A level's own edits of the placed design, legalized with the tree
+foreach hook [env_list CTS_PRE_TCL] {
+  source $hook
+}
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -436,6 +451,12 @@ clock_figures tree $clock_report
 # every one of the lane's 316 leaves was split, and the reroute after
 # antenna repair at global route stopped on congestion (GRT-0232).
 split_clock_leaves 0.12 $root_buffer
+# The row store's leaves are split further: it is the densest part of the
+# lane, and in run record 12 its clock pins read up to 154.53 ps at tt
+# (20 pins over 150 ps), routed, where the rest of the lane stayed under.
+# The top has no such instances.
+estimate_parasitics -placement
+split_clock_leaves 0.105 $root_buffer {u_row_store/*}
 detailed_placement
 estimate_parasitics -placement
 

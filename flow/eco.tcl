@@ -1,6 +1,10 @@
 # =============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : design and timing repair on the routed database
 # =============================================================================
+# One incremental round: fill out, repair, legalization of what the repair
+# changed and of its neighbours only, the wires of the touched nets removed,
+# an incremental global route and a detailed route, antenna repair in
+# rounds, fill back. The rest of the routed database is kept.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -20,6 +24,8 @@ proc timing_figures {report} {
     lappend lines [format "hold %s: WNS %.3f ns, TNS %.3f ns" $scene \
       [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
   }
+  lappend lines [format "slew misses %d, capacitance misses %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set file [open $report a]
   foreach line $lines {
     puts $file $line
@@ -28,16 +34,21 @@ proc timing_figures {report} {
   close $file
 }
 
-# Master and location of every instance, to find what an edit touched
+# Master, location and connections of every instance, to find what an edit
+# touched: a pin swap changes connections alone.
 proc placement_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
   }
   return $state
 }
 
-# Antenna diodes in the block
 proc diode_count {diode} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -48,9 +59,83 @@ proc diode_count {diode} {
   return $count
 }
 
+# Antenna repair in rounds, as in the route stage (flow/route.tcl)
+proc antenna_rounds {tag diode rounds drc_report} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before [diode_count $diode]
+    repair_antennas $diode -iterations 1 -ratio_margin 15
+    set added [expr {[diode_count $diode] - $before}]
+    if {$added > 0} {
+      global_connect
+      detailed_route -output_drc $drc_report -verbose 1
+    }
+    set violations [check_antennas]
+    puts "$tag: antenna round $round, $added diodes added, $violations nets over the ratio"
+    if {$violations == 0 || $added == 0} {
+      return $violations
+    }
+  }
+  return $violations
+}
+
+# Legalizes the instances that the repair added or changed, with the cells
+# near them free to make room and every other cell locked. The window grows
+# when legalization fails. In run record 12 a legalization with only the
+# changed cells free found no site for five upsized flops in the row store
+# (DPL-0036), and the fallback freed every cell, after which the detailed
+# route of 1,218 moved nets had not converged in 3.5 hours.
+proc legalize_changed {changed windows} {
+  set block [ord::get_db_block]
+  set movable {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend movable $inst
+    }
+  }
+  foreach window $windows {
+    set bin [dbu $window]
+    set marked [dict create]
+    foreach inst $changed {
+      lassign [$inst getLocation] x y
+      set bx [expr {$x / $bin}]
+      set by [expr {$y / $bin}]
+      for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+          dict set marked [expr {$bx + $dx}],[expr {$by + $dy}] 1
+        }
+      }
+    }
+    set free 0
+    foreach inst $movable {
+      lassign [$inst getLocation] x y
+      if {[dict exists $marked [expr {$x / $bin}],[expr {$y / $bin}]]} {
+        incr free
+      } else {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    puts [format "eco: legalizing with %d of %d cells free, window %.0f um" $free [llength $movable] $window]
+    set failed [catch {detailed_placement} message]
+    foreach inst $movable {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+      return $window
+    }
+    puts "eco: legalization failed at a window of $window um: $message"
+  }
+  error "eco: legalization failed at every window ($windows um)"
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
+# Hold is read at every corner that sign-off reads, the typical one too: at
+# the top, sign-off read hold -0.0104 ns at tt where the flow, which read
+# only ss and ff, had left +0.033 ns at ff (run record 12).
+if {[lsearch -exact $::env(CORNERS) typical] < 0 && [info exists ::env(TYPICAL_LIB_FILES)]} {
+  set ::env(CORNERS) [concat $::env(CORNERS) typical]
+}
 set ::clock_tree_built 1
 read_stage route
 set_dont_use $::env(DONT_USE_CELLS)
@@ -60,40 +145,18 @@ foreach scene $::env(CORNERS) {
   read_spef -corner $scene [stage_file route.spef]
 }
 timing_figures [stage_file eco_before.rpt]
-
-# A database with setup and hold met passes through unchanged. Any repair
-# here is followed by a detailed route of the whole level, which took over
-# 95 minutes for the lane, so slew and capacitance misses alone do not start
-# one; they are reported.
 set worst_setup [sta::worst_slack -max -scene slow]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
-  $worst_setup $worst_hold $slew_misses $cap_misses]
-if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
-  puts "eco: nothing to repair"
-  write_stage eco
-  file copy -force [stage_file route.spef] [stage_file eco.spef]
-  file copy -force [stage_file eco_before.rpt] [stage_file eco_timing.rpt]
-  exit
-}
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Cells already placed are locked, so that only new and resized ones move
-# when the changes are legalized. Fill comes out first, since locked fill
-# stays.
+# Every round repairs slew, capacitance, setup and hold: in run record 12 the
+# top passed through this stage with setup and hold met in the flow's
+# extraction, and sign-off then read 307 slew misses, 17 capacitance misses
+# and a hold miss there.
 remove_fillers
 set before [placement_state]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # The weakest buffers stay out of the repair: in the first run of this stage
 # at the top, repair_design put clkbuf_1 repeaters on long lane-to-bank
@@ -102,47 +165,46 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1]
 
 global_route -start_incremental
-# Slew and capacitance first: the antenna diodes that routing added load
-# long nets, and the first sign-off runs read 304 slew misses in the lane
-# and 493 at the top, none of which the global-route repair had left. The
-# margins leave room for the diodes that this round's antenna repair adds.
+# The margins leave room for the diodes that this round's antenna repair
+# adds and for the gap to sign-off's extraction.
 repair_design -slew_margin 30 -cap_margin 20
-# Sign-off's extraction read the lane's setup 0.17 ns worse than the
-# flow's own (-0.506 against -0.339 ns in the first sign-off run), so setup
-# is repaired to a margin above that.
+# Sign-off's extraction read the lane's setup 0.19 ns worse than the flow's
+# own (-0.351 against -0.163 ns in run record 12), so setup is repaired to a
+# margin above that.
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
-# The top's hold misses at sign-off (-0.087 ns at ff) were 0.04 ns worse
-# than its own routed figure, so hold is repaired to 0.1 ns.
+# Sign-off read the top's hold 0.04 ns worse than the flow (-0.0104 ns at tt
+# against +0.033 ns at ff in run record 12), so hold is repaired to 0.1 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
-# A resized cell must move too: locked, it overlapped its neighbours and
-# failed the placement check at the end of the first ECO run
-foreach inst $locked {
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
-    $inst setPlacementStatus PLACED
+
+# What the repair added or changed
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    lappend changed $inst
   }
 }
+puts "eco: [llength $changed] instances added or resized"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# Around locked cells, five upsized flops in the dense row store found no
-# site (DPL-0036), so a failed legalization is tried again with every cell
-# free to move; the moved cells' nets are rerouted below.
-if {[catch {detailed_placement} message]} {
-  puts "eco: legalization with locked cells failed ($message), trying with all cells free"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {[llength $changed]} {
+  legalize_changed $changed {10 25 60}
 }
 
-# Wires of every net whose pins changed are rerouted
+# Wires of every net whose pins changed or moved are rerouted
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location pins
+    set now_pins [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+    }]
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $pins eq $now_pins} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -164,18 +226,8 @@ global_route -end_incremental
 # Detailed route and fill
 # -----------------------------------------------------------------------------
 detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
-# Sign-off read two lane nets over the ratio (423.84 of 400 on met3) that
-# the flow's own check passed, so the repair works to a margin. It runs
-# whatever check_antennas says, since that check has no margin.
 set diode sky130_fd_sc_hd__diode_2
-set before_diodes [diode_count $diode]
-repair_antennas $diode -iterations 3 -ratio_margin 15
-global_connect
-set diodes [expr {[diode_count $diode] - $before_diodes}]
-puts "eco: $diodes antenna diodes added"
-if {$diodes > 0} {
-  detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
-}
+antenna_rounds eco $diode 4 [stage_file eco_drc.rpt]
 check_antennas -report_file [stage_file eco_antennas.rpt]
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -40,6 +40,29 @@ proc diode_count {diode} {
   return $count
 }
 
+# Antenna repair after detailed routing, in rounds: diodes to a 15% margin,
+# a detailed route of what they touch, and the check again. A round runs
+# whatever the check says first, since the router's detours break the ratio
+# where the global route did not. Nets still over after the last round are
+# reported by the caller's check.
+proc antenna_rounds {tag diode rounds drc_report} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before [diode_count $diode]
+    repair_antennas $diode -iterations 1 -ratio_margin 15
+    set added [expr {[diode_count $diode] - $before}]
+    if {$added > 0} {
+      global_connect
+      detailed_route -output_drc $drc_report -verbose 1
+    }
+    set violations [check_antennas]
+    puts "$tag: antenna round $round, $added diodes added, $violations nets over the ratio"
+    if {$violations == 0 || $added == 0} {
+      return $violations
+    }
+  }
+  return $violations
+}
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -100,17 +123,23 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Routed wires are longer than the placement estimate, and the weakest
   # gates on them reach slews over 1 ns, so slew and capacitance are repaired
-  # before setup and hold. Slew and capacitance left by the antenna diodes
-  # are repaired in the ECO stage: with margins here (30% on slew, 20% on
-  # capacitance, setup 0.2 ns, hold 0.1 ns), the lane's reroute after antenna
-  # repair stopped on congestion (GRT-0232) in three runs.
-  repair_design
+  # before setup and hold. In run record 12 the lane's sign-off read 350
+  # slew misses at ss after detailed routing, most of them 1.5 to 2.0 ns
+  # against 1.5, where this repair had left none in the global-route
+  # estimate; the margins cover that gap. (Margins of 30% on slew, 20% on
+  # capacitance, setup 0.2 ns and hold 0.1 ns together stopped the lane's
+  # reroute after antenna repair on congestion, GRT-0232, in three earlier
+  # runs.)
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 
-  set setup_margin 0.05
+  # Setup read 0.19 ns worse after detailed routing than here, and sign-off
+  # another 0.19 ns worse (run record 12: +0.027, -0.163, -0.351 ns); the
+  # ECO stage repairs the rest on the routed database.
+  set setup_margin 0.15
   set hold_margin  0.05
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -128,6 +157,14 @@ if {$step eq "global"} {
   check_placement
   global_connect
   check_antennas -report_file [stage_file groute_antennas.rpt]
+
+  # The diodes load the nets that they protect: slew and capacitance are
+  # repaired again, to the same margins
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  tee -file $usage -append [list global_route -end_incremental -verbose]
+  global_connect
 
   estimate_parasitics -global_routing
   write_stage groute
@@ -150,17 +187,12 @@ if {$step eq "global"} {
   }
   detailed_route -output_drc [stage_file route_drc.rpt] -drc_report_iter_step 5 -verbose 1
 
-  # Diodes for what the detours broke, and a route of the nets they touch.
-  # Sign-off read two lane nets over the ratio that check_antennas passed,
-  # so the repair runs to a margin whatever that check says.
-  set diodes_before [diode_count $diode]
-  repair_antennas $diode -iterations 3 -ratio_margin 15
-  set diodes [expr {[diode_count $diode] - $diodes_before}]
-  puts "route: $diodes antenna diodes added after detailed routing"
-  if {$diodes > 0} {
-    global_connect
-    detailed_route -output_drc [stage_file route_drc.rpt] -verbose 1
-  }
+  # Diodes for what the detours broke, and a route of the nets they touch,
+  # in rounds until the check passes. In run record 12 a single round ran
+  # here: the detailed route after it left two nets over the ratio
+  # (970.83 and 501.03 of 400 on met3 and met2), which this check reported
+  # and the stage did not act on; sign-off read the same two nets.
+  antenna_rounds route $diode 4 [stage_file route_drc.rpt]
   check_antennas -report_file [stage_file route_antennas.rpt]
 
   filler_placement $::env(FILL_CELLS)

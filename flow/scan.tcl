@@ -213,7 +213,13 @@ proc scan::stitch {heads tails chain_file} {
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect $from_clock
         [$latch findITerm Q] connect $latch_out
-        $latch setLocation {*}[$from getLocation]
+        # Halfway between the two flops, so that neither of the latch's nets
+        # spans the whole jump between clock groups: placed at the first
+        # flop, a latch drove 400 um of wire, which design repair left at a
+        # slew of 2.73 ns at ss in run record 12.
+        lassign [$from getLocation] fx fy
+        lassign [$to getLocation] tx ty
+        $latch setLocation [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]
         $latch setPlacementStatus PLACED
         puts $file "lockup [$latch getName]"
         set net $latch_out

@@ -100,3 +100,6 @@ export SCAN_TAIL   = scan_tail\[%d\]*
 # The lanes' clock pins get early chains of their own (flow/cts.tcl), since
 # each lane's own tree takes about 3.5 ns at ss.
 export CTS_EARLY_BLOCK = alder_lane
+
+# A buffer beside each SRAM read-port data pin, placed before the tree
+export CTS_PRE_TCL = $(PROJECT)/flow/alder_cce/sram_buffers.tcl

@@ -11,3 +11,12 @@ export DESIGN_NAME      = alder_diag
 export VERILOG_FILES    = $(addprefix $(PROJECT)/rtl/,alder_diag.sv alder_diag_mult.sv alder_sqrt.sv alder_recip.sv)
 export SYNTH_BLACKBOXES =
 export ABC_AREA         = 1
+
+# The cell is flattened, so that constant inputs reach its multipliers: the
+# fourth multiplier's rounding input is zero, and the others' is zero in most
+# bits. Kept as modules, their logic on those bits stayed in the netlist,
+# its nets constant in static timing, which placement did not time and
+# design repair did not buffer: in run record 12, sign-off read 6.24 ns of
+# slew at ss on one of them (u_diag/g_mult[3].u_mult/_4695_/Y, a nor3_1
+# 410 um from its loads).
+export SYNTH_HIERARCHICAL = 0

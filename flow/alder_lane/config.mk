@@ -46,6 +46,10 @@ export TYPICAL_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
 # Floorplan
 # -----------------------------------------------------------------------------
 export CORE_UTILIZATION = 50
+# The core width fixed at RTL freeze (specification, section 10.1). The
+# netlist of run record 13, with the diagonal cell flattened, fills about
+# 47% of it.
+export CORE_WIDTH       = 1410.36
 export DIE_HEIGHT       = 558.40
 export CORE_MARGIN      = 5.44
 export PIN_LAYER        = met3

@@ -26,6 +26,16 @@ set rows        [expr {int(($height - 2 * $margin_y) / $row_height + 1e-6)}]
 set core_height [expr {$rows * $row_height}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_width  [round_up [expr {[cell_area] / $utilization / $core_height}] [expr {2 * $site_width}]]
+
+# The outline fixed at RTL freeze holds where it is given, as long as the
+# netlist fits it at the planned utilization
+if {[info exists ::env(CORE_WIDTH)]} {
+  if {$core_width > $::env(CORE_WIDTH) + 1e-6} {
+    error [format "floorplan: %.2f um of core width needed at %s%%, %.2f um fixed"       $core_width $::env(CORE_UTILIZATION) $::env(CORE_WIDTH)]
+  }
+  set core_width $::env(CORE_WIDTH)
+  puts [format "floorplan: cells fill %.1f%% of the fixed core"     [expr {100.0 * [cell_area] / ($core_width * $core_height)}]]
+}
 set width       [expr {$core_width + 2 * $margin_x}]
 
 initialize_floorplan -site unithd \
