@@ -472,6 +472,51 @@ The clock enters on the north edge above the band. Clock insertion must stay
 within 6.0 ns at every flip-flop and macro clock pin of both levels, at
 every corner.
 
+10.4 Size by unit
+-----------------
+
+The requirements estimate 17,000 cells a lane and 14,000 in the top. The
+synthesized netlists of run record 13 are larger, and the tables below give
+their standard cells by unit, counted by ``flow/unit_cells.py``. Nothing was
+padded or cut to reach them.
+
+========================= ========= =================================================
+Lane unit                 Cells     Content
+========================= ========= =================================================
+Diagonal cell             18,822    four 18 by 18 carry-save multipliers, square root,
+                                    reciprocal and their sequencing
+Rotator                   10,754    four 16 by 17 multipliers, adders, rounding,
+                                    saturation and the free-running sums
+Row store                 4,001     36 entries of 32 bits with their read multiplexer
+Ring and FIFOs            1,566     16-word input FIFO, 4-word own FIFO, arbiter
+Control                   1,490     command execution
+Gamma accumulator         1,035     accumulation of the gamma terms
+Scheduler                 762       rotation issue and retirement
+Ports, decoder and rest   590       port registers, command decoder, scan heads
+Lane                      39,020
+========================= ========= =================================================
+
+========================= ========= =================================================
+Top unit                  Cells     Content
+========================= ========= =================================================
+Crossbar                  9,576     read and write paths between the eight banks and
+                                    the lanes' eight ports
+Formatter                 3,637     output packets, norms and comparisons
+Input stage               1,991     channel inputs and their buffer
+Sequencer                 1,839     phase and sweep control
+Bank registers            2,543     eight banks' port registers
+Register file             794       control and status registers
+Ring stages and rest      1,377     three ring stages, wrapper, reset, lane IDs
+Top                       21,757
+========================= ========= =================================================
+
+The lane is larger than estimated because of its multipliers: the diagonal
+cell's four multipliers and the rotator's four take about three quarters of
+its cells. ``MULTIPLIERS`` is 4, the smallest setting that meets both
+throughput targets (2 gives 248 cycles per noise vector, 3 gives 184).
+The top's crossbar carries 32-bit words between every bank and every lane
+port, and is two thirds of the estimate on its own.
+
 11 RTL freeze
 =============
 
