@@ -56,13 +56,14 @@ route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
           ROUTE_STEP=$(2)
 
 # Timing repair on the routed database: $(call eco,LEVEL,INPUTS)
-eco = $(call stage,$(1),eco,flow/eco.tcl,$(2))
+eco = $(call stage,$(1),eco,flow/eco.tcl,flow/extract.tcl $(2))
 
 # Final database, netlist, parasitics and GDS from a stage:
 # $(call final,LEVEL,STAGE,INPUTS)
 final = $(RUN_STAGE) build/$(1)/final.stamp --in flow/final.sh flow/final.tcl flow/common.tcl \
-          flow/$(1)/config.mk build/$(1)/$(2).odb $(3) --out build/$(1)/final.odb build/$(1)/final.v \
-          build/$(1)/final.gds build/$(1)/final.spef -- \
+          flow/extract.tcl flow/$(1)/config.mk build/$(1)/$(2).odb $(3) --out build/$(1)/final.odb \
+          build/$(1)/final.v build/$(1)/final.gds build/$(1)/final.spef \
+          $(foreach corner,slow fast typical,build/$(1)/final_$(corner).spef) -- \
           env THREADS=$(call threads,$(1)) FINAL_SOURCE=$(2) flow/final.sh $(1)
 
 # The lane's views at each corner, from a stage's database: $(call abstract,STAGE,DIR)
@@ -70,6 +71,7 @@ abstract = mkdir -p $(2) && for corner in slow fast typical; do \
   $(RUN_STAGE) $(2)/abstract_$$corner.stamp \
     --in flow/abstract.tcl flow/common.tcl flow/alder_lane/config.mk $(LANE_SDC) $(LANE)/$(1).odb \
     $(if $(filter route eco final,$(1)),$(LANE)/$(1).spef) \
+    $(if $(filter final,$(1)),$(LANE)/final_$$corner.spef) \
     --out $(2)/alder_lane_$$corner.lib $(2)/alder_lane.lef -- \
     $(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
       RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
@@ -195,16 +197,16 @@ handoff: final-top abstract-lane
 	for corner in slow fast typical; do \
 	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
 	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/final.odb \
-	      $(TOP)/final.spef $(LANE)/alder_lane_$$corner.lib \
+	      $(TOP)/final.spef $(TOP)/final_$$corner.spef $(LANE)/alder_lane_$$corner.lib \
 	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
 	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final \
 	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
 	done
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE)/alder_lane.lef \
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final_*.spef $(LANE)/alder_lane.lef \
 	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_*.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
 
 # -----------------------------------------------------------------------------

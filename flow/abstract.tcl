@@ -30,7 +30,9 @@ rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$source in {route eco final}} {
+if {$source in {route eco final} && [file exists [stage_file ${source}_$corner.spef]]} {
+  read_spef [stage_file ${source}_$corner.spef]
+} elseif {$source in {route eco final}} {
   read_spef [stage_file $source.spef]
 } else {
   estimate_parasitics -placement

@@ -7,6 +7,7 @@
 # rounds, fill back. The rest of the routed database is kept.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -141,9 +142,9 @@ read_stage route
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach scene $::env(CORNERS) {
-  read_spef -corner $scene [stage_file route.spef]
-}
+# The routed database is extracted again with the kit's rule sets, which
+# sign-off uses too
+extract_corners route_kit
 timing_figures [stage_file eco_before.rpt]
 set worst_setup [sta::worst_slack -max -scene slow]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $::env(CORNERS) {sta::worst_slack -min -scene $scene}]]
@@ -169,9 +170,9 @@ global_route -start_incremental
 # adds and for the gap to sign-off's extraction.
 repair_design -slew_margin 30 -cap_margin 20
 # Sign-off's extraction read the lane's setup 0.19 ns worse than the flow's
-# own (-0.351 against -0.163 ns in run record 12), so setup is repaired to a
-# margin above that.
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+# platform rule set (-0.351 against -0.163 ns in run record 12). This stage
+# reads the kit's rule sets, as sign-off does, and keeps a smaller margin.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # Sign-off read the top's hold 0.04 ns worse than the flow (-0.0104 ns at tt
 # against +0.033 ns at ff in run record 12), so hold is repaired to 0.1 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
@@ -237,12 +238,8 @@ write_stage eco
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [stage_file eco.spef]
-foreach scene $::env(CORNERS) {
-  read_spef -corner $scene [stage_file eco.spef]
-}
+extract_corners eco
+file copy -force [stage_file eco_slow.spef] [stage_file eco.spef]
 timing_figures [stage_file eco_timing.rpt]
 
 # A round that leaves setup or hold worse than it found them stops the flow

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # The ECO stage's database, or another stage's where FINAL_SOURCE names it
 set source eco
@@ -13,6 +14,9 @@ if {$source ni {route eco}} {
   error "FINAL_SOURCE is $source, not route or eco"
 }
 puts "final: from the $source stage"
+if {[lsearch -exact $::env(CORNERS) typical] < 0} {
+  set ::env(CORNERS) [concat $::env(CORNERS) typical]
+}
 read_stage $source
 
 # A net named like an instance makes SPEF ambiguous: a node "name:index" is
@@ -45,8 +49,7 @@ write_def $::env(RESULTS_DIR)/6_final.def
 # Hand-off netlist without fill, taps or other cells that have no function
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [stage_file final.v]
 
-# Parasitics of the final database, with the renamed nets, for the lane's
-# views and the hand-off. One rule set serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [stage_file final.spef]
+# Parasitics of the final database at each corner, with the renamed nets,
+# for the lane's views and the hand-off
+extract_corners final
+file copy -force [stage_file final_slow.spef] [stage_file final.spef]
