@@ -50,7 +50,7 @@ stage = $(RUN_STAGE) build/$(1)/$(2).stamp --in $(3) flow/common.tcl flow/$(1)/c
 
 # Global or detailed routing, which ROUTE_STEP selects: $(call route,LEVEL,STEP,INPUTS)
 route = $(RUN_STAGE) build/$(1)/$(if $(filter global,$(2)),groute,route).stamp \
-          --in flow/route.tcl flow/common.tcl flow/$(1)/config.mk $(3) \
+          --in flow/route.tcl flow/extract.tcl flow/common.tcl flow/$(1)/config.mk $(3) \
           --out build/$(1)/$(if $(filter global,$(2)),groute,route).odb -- $(call orfs,$(1)) run \
           RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=$(if $(filter global,$(2)),groute,route) \
           ROUTE_STEP=$(2)

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -158,14 +159,6 @@ if {$step eq "global"} {
   global_connect
   check_antennas -report_file [stage_file groute_antennas.rpt]
 
-  # The diodes load the nets that they protect: slew and capacitance are
-  # repaired again, to the same margins
-  repair_design -slew_margin 20 -cap_margin 10
-  global_route -start_incremental
-  detailed_placement
-  tee -file $usage -append [list global_route -end_incremental -verbose]
-  global_connect
-
   estimate_parasitics -global_routing
   write_stage groute
   timing_figures [stage_file groute_timing.rpt]
@@ -204,10 +197,8 @@ if {$step eq "global"} {
   # Extracted timing
   # ---------------------------------------------------------------------------
   # After the database is written, since extraction drops the router's
-  # patches. One rule set serves both corners.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef [stage_file route.spef]
-  read_spef [stage_file route.spef]
+  # patches
+  extract_corners route
+  file copy -force [stage_file route_slow.spef] [stage_file route.spef]
   timing_figures [stage_file route_timing.rpt]
 }
