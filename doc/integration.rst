@@ -121,29 +121,30 @@ In shift mode every lane port has 10 ns, as every top port has.
 3.1 Size
 --------
 
-The lane starts at 50% utilization, counted with the scan flops and before
-the port buffers and repair. Its core height is chosen for the top's outline
-(Section 4.1) and its width follows from the cell area. The figures of the
-current RTL are listed below.
+The lane's outline was sized at 50% utilization, counted with the scan flops
+and before the port buffers and repair, and was fixed at RTL freeze. Its core
+height is chosen for the top's outline (Section 4.1). The figures are listed
+below.
 
 ================================================ ==================
 Figure                                           Value
 ================================================ ==================
 Cells at first synthesis, one mapping script     56,678
-Cells at the latest synthesis, split mapping     44,522
-Cell area with scan flops                        388,613 um2
+Cells at freeze, diagonal cell kept hierarchical 44,522
+Cells now, diagonal cell flattened (record 13)   39,020
 Core height, 201 rows of 2.72 um                 546.72 um
-Core width, area / 0.50 / height                 1,422.32 um
-Die                                              1,433.36 x 558.40 um
+Core width, fixed at freeze                      1,410.36 um
+Utilization of the current netlist               46.9%
+Die                                              1,421.40 x 558.40 um
 ================================================ ==================
 
 The core is inset by 5.52 um at the west and east edges and by 5.44 um at
 the south edge, and the north edge takes the remaining 6.24 um.
 
 The die height of 558.40 um makes the lane pitch at the top, with its 40 um
-channel, 598.40 um (220 rows). The floorplan script computes the width from
-the netlist it reads, so the lane follows the RTL and the top follows the
-lane's LEF.
+channel, 598.40 um (220 rows). The lane's settings give the core width
+(``CORE_WIDTH``), and the floorplan script fails when the netlist would need
+more than that at 50%. The top follows the lane's LEF.
 
 3.2 Pins and grid
 -----------------
@@ -240,7 +241,7 @@ Target                      Result
 ``make route-lane``         detailed route, fill and extraction
 ``make eco-lane``           timing repair on the routed database
 ``make final-lane``         ``final.odb``, ``final.v`` and the merged ``final.gds``
-``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the ECO stage
+``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the final stage
 ``make synth-top`` to
 ``make final-top``          the same stages for the top, on the finished lane's views
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
@@ -276,16 +277,19 @@ power grid      ``pdn.odb``             supply connections and grid
 placement       ``place.odb``           port buffers, global placement, scan chains, ``repair_design``, ``repair_timing``, detailed placement
 clock tree      ``cts.odb``             tree, port-register adjustment, SDC read again, setup and hold repair
 global route    ``groute.odb``          global route, repair on routed wires with margins, antenna repair
-detailed route  ``route.odb``           detailed route, antenna repair to a margin, fill, extraction (``route.spef``)
-ECO             ``eco.odb``             slew, capacitance, setup and hold repair with locked placement, route again (``eco.spef``)
-final           ``final.odb``           from ``eco.odb``: DEF, netlist without fill and taps, GDS merged by KLayout
+detailed route  ``route.odb``           detailed route, antenna repair in rounds, fill, extraction at each corner
+ECO             ``eco.odb``             extraction, slew, capacitance, setup and hold repair, local legalization, route of the touched nets, antenna rounds, fill
+final           ``final.odb``           from ``eco.odb``: DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
 =============== ======================= ==============================================================
 
 The lane is synthesized in two parts, joined into one netlist by
 ``flow/synth.sh``. The diagonal cell is a black box in the lane's run, which
 uses ``ABC_AREA = 0`` (the flow's ``abc_speed`` script), and is synthesized
-alone with ``ABC_AREA = 1`` (the ``abc_area`` script, which maps with
-buffering and sizing). With ``ABC_AREA = 1`` for the whole lane the netlist
+alone and flattened with ``ABC_AREA = 1`` (the ``abc_area`` script, which
+maps with buffering and sizing). Flattening lets the constant rounding
+inputs of its multipliers reach their logic. Kept as modules, that logic
+stayed in the netlist with constant nets, which placement did not time and
+repair did not buffer (6.24 ns of slew at ss in record 12). With ``ABC_AREA = 1`` for the whole lane the netlist
 held 56,846 cells, over the ceiling of 51,000, and with ``ABC_AREA = 0`` for
 the whole lane the diagonal cell's root missed 12.2 ns by 4.0 ns after
 placement. The top uses ``ABC_AREA = 1``.
@@ -295,7 +299,8 @@ placement ``flow/scan.tcl`` stitches two chains a level between the RTL's
 head and tail registers. Flops are grouped by the net on their clock pin,
 the largest group is split between the chains by height, and each group is
 ordered out and back in 20 um columns. A ``sky130_fd_sc_hd__dlxtn_1``
-lockup latch sits wherever a chain changes clock net (eight in the lane,
+lockup latch sits halfway between the two flops wherever a chain changes
+clock net (eight in the lane,
 none in the top, whose flops share one net). The chain lists go to
 ``scan_chains.txt`` for the shift simulation. The flow's SDCs
 (``*_flow.sdc``) leave ``scan_enable`` free, so that shift paths are timed
@@ -321,24 +326,42 @@ buffers, are then brought to within 0.25 ns of the mean arrival by removing
 buffers from that chain. A clock leaf whose register pins read over 0.12 ns
 of slew at ss in the placement estimate gets a second buffer for the far
 half of its loads, since routed slews come out above the estimate and
-sign-off limits clock pins to 150 ps at tt. Registers on a branch net move to
-the nearest leaf. The tree's non-default rule is taken off the lane's delay
+sign-off limits clock pins to 150 ps at tt. The row store's leaves are split
+again at 0.105 ns, since its dense rows read up to 154.53 ps at tt in
+record 12. Registers on a branch net move to the nearest leaf. The tree's non-default rule is taken off the lane's delay
 chain nets before global routing, which otherwise stopped with GRT-0183.
-The split buffer and its net share a name, which makes SPEF ambiguous, so
-the final stage renames such nets and extracts ``final.spef`` again; the
-route and ECO stages' own extractions drop those nets' internal nodes.
+The split buffer's net takes the suffix ``_net``, since a net named like
+an instance makes SPEF ambiguous.
 
-Antenna repair after detailed routing works to a margin of 15% on the ratio,
-since sign-off read nets over the limit that the flow's own check passed. The
-ECO stage passes a database through unchanged when the flow's own
-extraction reads no negative setup or hold slack, even with slew or
-capacitance misses left. Otherwise it repairs slew,
-capacitance, setup (to 0.25 ns) and hold (to 0.1 ns) with the unchanged
-cells locked, keeping ``clkbuf_1`` and ``buf_1`` out of the repair, and
-detailed routing then runs over the whole level. The stage fails when it
-leaves setup or hold more than 0.05 ns worse than it found them. A trial
-on the lane of record 10 routed for 95 minutes, twice the first detailed
-route, and was stopped before it ended.
+At the top, a ``buf_8`` is placed at each SRAM ``dout1`` pin before the
+tree (``flow/alder_cce/sram_buffers.tcl``, which finds the pins by query),
+since the pins' Liberty limit is 27.56 fF and sign-off read up to 35.43 fF
+on the routed nets of record 12.
+
+Parasitics are extracted at each corner with the kit's rule sets (max at
+ss, nom at tt, min at ff) and the cut resistances of the kit's technology
+LEF, as sign-off extracts them. The flow platform's single rule set had read
+the lane's setup 0.19 ns better than sign-off in record 12.
+
+Antenna repair after detailed routing runs in rounds: diodes to a margin of
+15% on the ratio, a detailed route of what they touch, and the check again,
+up to four rounds. In record 12 one round ran before the last detailed
+route, whose detours left two nets over the ratio that the flow's own check
+reported and sign-off read the same.
+
+The ECO stage always repairs slew and capacitance (margins 30% and 20%),
+setup (to 0.1 ns in the kit's extraction) and hold (to 0.1 ns at ss, ff and
+tt, since sign-off reads hold at tt as well), keeping ``clkbuf_1`` and
+``buf_1`` out of the repair. Only the instances that the repair added or
+resized, and the cells within a window around them, are free in the
+legalization; the window grows from 10 to 25 and 60 um when legalization
+fails. The wires of every net whose pins changed or moved are removed, and
+an incremental global route and a detailed route follow. The stage fails
+when it leaves setup or hold more than 0.05 ns worse than it found them. In
+record 12 a legalization with only the changed cells free failed on five
+upsized flops in the row store (DPL-0036), and the fallback that freed every
+cell led to a detailed route of 1,218 nets that had not converged after 3.5
+hours.
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read

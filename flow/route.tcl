@@ -153,8 +153,9 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Antennas
   # ---------------------------------------------------------------------------
-  # A margin on the ratio, so that detailed routing's own detours pass too
-  repair_antennas $diode -iterations 5 -ratio_margin 30
+  # A margin on the ratio, so that detailed routing's own detours pass too.
+  # A level's settings may add options (GROUTE_ANTENNA_OPTIONS).
+  repair_antennas $diode -iterations 5 -ratio_margin 30 {*}[env_list GROUTE_ANTENNA_OPTIONS]
   check_placement
   global_connect
   check_antennas -report_file [stage_file groute_antennas.rpt]

@@ -84,6 +84,12 @@ export MAX_ROUTING_LAYER = met5
 # met1 and met2 (0.45) took half of the band's tracks
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.0
 
+# Antenna repair at global route inserts layer jumpers only. With diodes
+# too, about 2,900 of them in the band beside the banks, the global router's
+# reroute stopped on congestion (GRT-0232) in four trials of run record 13;
+# the route stage repairs the rest with diodes after detailed routing.
+export GROUTE_ANTENNA_OPTIONS = -jumper_only
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
