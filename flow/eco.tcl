@@ -226,7 +226,27 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 # Detailed route and fill
 # -----------------------------------------------------------------------------
-detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
+# The router can refuse wires that it kept from the routed database: in the
+# first run of this stage on the lane it stopped with DRT-1010 (a
+# non-orthogonal wire) on 21 nets of the routed database. The
+# detailed route is then run again with every signal wire removed and the
+# global routes kept.
+if {[catch {detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message), routing every signal net again"
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: $removed wires removed"
+  detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
+}
 set diode sky130_fd_sc_hd__diode_2
 antenna_rounds eco $diode 4 [stage_file eco_drc.rpt]
 check_antennas -report_file [stage_file eco_antennas.rpt]
