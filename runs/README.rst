@@ -36,6 +36,7 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 12a    alder_cce    detailed route  +0.624     0          +0.033 0        0     not kept               12_second_signoff
 12b    alder_lane   sign-off        -0.351     -7.219     +0.104 0        0     424,296 (57%)          12_second_signoff
 12c    alder_cce    sign-off        +1.085     0          -0.003 0        0     283,353 own cells      12_second_signoff
+14     alder_cce    mutant check    --         --         --     --       --    --                     14_mutants
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
