@@ -17,12 +17,11 @@ OpenROAD-flow-scripts on platform sky130hd. The later stages are the
 project's own openroad scripts: floorplan, power grid and placement, each of
 which saves a database under ``build/LEVEL/``.
 
-Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95.
-The placed timing is read with ideal clocks. The lane also has a clock tree
-stage (``flow/cts.tcl``, ``cts.odb``) and a global route stage
-(``flow/route.tcl`` with ``ROUTE_STEP=global``, ``groute.odb``), whose first
-results are in run record 07. The top is built on the views of the finished
-lane.
+Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95
+in every stage, and the ECO stage reads hold at tt_025C_1v80 as well. The
+placed timing is read with ideal clocks. Each level goes through clock tree,
+global route, detailed route, ECO and final stages (Section 5.2). The top
+is built on the views of the finished lane.
 
 2 Constraints
 =============
@@ -411,3 +410,40 @@ more than 10 loaded drivers without parasitics.
 the clock arrival at each lane's clock pin, at each SRAM's ``clk0`` and
 ``clk1``, and at the flops of the top and of each lane. It fails above 6.0 ns
 at any flop or macro clock pin.
+
+6 Hand-off
+==========
+
+6.1 Views
+---------
+
+``make handoff`` writes the views below under ``build/handoff/``, from the
+final databases. The top's views are those that chip integration uses. The
+lane's are the views that the top was built with.
+
+============ ===================================================== =====================
+View         Files                                                 Corners
+============ ===================================================== =====================
+Layout       ``final.gds``                                         --
+Abstract     ``alder_cce.lef``, ``alder_lane.lef``                 --
+Timing model ``alder_cce_CORNER.lib``, ``alder_lane_CORNER.lib``   slow, fast, typical
+Netlist      ``final.v``, without fill or taps                     --
+Parasitics   ``final_CORNER.spef``                                 slow, fast, typical
+Constraints  ``*_func.sdc``, ``*_shift.sdc``, ``*_common.sdc``     --
+============ ===================================================== =====================
+
+The SPEF files are extracted with the kit's rule sets (max at slow, nom at
+typical, min at fast). The top's timing models rest on the SRAM's typical
+model, derated by 10% at the slow and fast corners, so every figure that
+crosses a bank is an estimate.
+
+6.2 Rebuilding
+--------------
+
+From a clean checkout, with the tools of the README and the kit in
+``$PDK_ROOT``, ``make signoff`` builds both levels, the hand-off views, the
+sign-off runs and the project's own checks. ``build/`` may be a link to a
+folder outside the checkout. The flow runs at six threads for the lane and
+eight for the top, fixed in the Makefile, since placement and routing repeat
+exactly only at one thread count.
+

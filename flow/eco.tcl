@@ -61,6 +61,14 @@ proc diode_count {diode} {
 }
 
 # Antenna repair in rounds, as in the route stage (flow/route.tcl)
+# Rounds after detailed routing: four, or a level's ANTENNA_ROUNDS
+proc antenna_round_count {} {
+  if {[info exists ::env(ANTENNA_ROUNDS)]} {
+    return $::env(ANTENNA_ROUNDS)
+  }
+  return 4
+}
+
 proc antenna_rounds {tag diode rounds drc_report} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set before [diode_count $diode]
@@ -248,7 +256,7 @@ if {[catch {detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1} mess
   detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
 }
 set diode sky130_fd_sc_hd__diode_2
-antenna_rounds eco $diode 4 [stage_file eco_drc.rpt]
+antenna_rounds eco $diode [antenna_round_count] [stage_file eco_drc.rpt]
 check_antennas -report_file [stage_file eco_antennas.rpt]
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -46,6 +46,14 @@ proc diode_count {diode} {
 # whatever the check says first, since the router's detours break the ratio
 # where the global route did not. Nets still over after the last round are
 # reported by the caller's check.
+# Rounds after detailed routing: four, or a level's ANTENNA_ROUNDS
+proc antenna_round_count {} {
+  if {[info exists ::env(ANTENNA_ROUNDS)]} {
+    return $::env(ANTENNA_ROUNDS)
+  }
+  return 4
+}
+
 proc antenna_rounds {tag diode rounds drc_report} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set before [diode_count $diode]
@@ -186,7 +194,7 @@ if {$step eq "global"} {
   # here: the detailed route after it left two nets over the ratio
   # (970.83 and 501.03 of 400 on met3 and met2), which this check reported
   # and the stage did not act on; sign-off read the same two nets.
-  antenna_rounds route $diode 4 [stage_file route_drc.rpt]
+  antenna_rounds route $diode [antenna_round_count] [stage_file route_drc.rpt]
   check_antennas -report_file [stage_file route_antennas.rpt]
 
   filler_placement $::env(FILL_CELLS)

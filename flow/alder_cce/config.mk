@@ -89,6 +89,10 @@ export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.0
 # reroute stopped on congestion (GRT-0232) in four trials of run record 13;
 # the route stage repairs the rest with diodes after detailed routing.
 export GROUTE_ANTENNA_OPTIONS = -jumper_only
+# The diodes then go in after detailed routing, in up to eight rounds: on
+# the lane's route-stage views the rounds took the top from 103 nets over
+# the ratio to 39 and 15 in three rounds.
+export ANTENNA_ROUNDS = 8
 
 # -----------------------------------------------------------------------------
 # Scan
