@@ -78,7 +78,7 @@ abstract = mkdir -p $(2) && for corner in slow fast typical; do \
       ABSTRACT_DIR=$(CURDIR)/$(2) || exit 1; \
 done
 
-.PHONY: views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
+.PHONY: pictures views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
         abstract-lane-views abstract-lane synth-top floorplan-top place-top cts-top groute-top \
         route-top eco-lane eco-top final-top handoff signoff check-floorplan test-check-floorplan ci-flow
 
@@ -208,6 +208,14 @@ handoff: final-top abstract-lane
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_*.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
+
+# Routed layout pictures of the final databases, for doc/figures
+pictures:
+	mkdir -p build/pictures
+	for level in alder_lane alder_cce; do \
+	  $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    PICTURE_WIDTH=1400 PICTURE_FILE=$(CURDIR)/build/pictures/$${level}_final.png || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -399,14 +399,14 @@ constrained     ``check_setup`` reports nothing                                 
 ``flow/run_flat.sh timing`` reads each level's sign-off output (the lane's
 and the top's ``layout/final.v`` and ``parasitics/CORNER.spef``), links the
 lane netlist under the top and reads the lane's parasitics once for each of
-``u_lane0`` to ``u_lane3``. Each of four sessions (func and shift, slow and
-fast) loads one corner, reads the mode's SDC with propagated clocks and
+``u_lane0`` to ``u_lane3``. Each of six sessions (func and shift, slow,
+fast and typical) loads one corner, reads the mode's SDC with propagated clocks and
 writes its report under ``build/flat/``. Port delays count from the top's own
 flops, as at the top's sign-off. The run fails on negative setup or hold
 slack, a missing or unreadable file, a link error, any reader warning, or
 more than 10 loaded drivers without parasitics.
 
-``flow/run_flat.sh insertion`` uses the same load at both corners and reports
+``flow/run_flat.sh insertion`` uses the same load at each corner and reports
 the clock arrival at each lane's clock pin, at each SRAM's ``clk0`` and
 ``clk1``, and at the flops of the top and of each lane. It fails above 6.0 ns
 at any flop or macro clock pin.
@@ -434,7 +434,7 @@ Constraints  ``*_func.sdc``, ``*_shift.sdc``, ``*_common.sdc``     --
 
 The SPEF files are extracted with the kit's rule sets (max at slow, nom at
 typical, min at fast). The top's timing models rest on the SRAM's typical
-model, derated by 10% at the slow and fast corners, so every figure that
+model, derated by 10% at every corner, so every figure that
 crosses a bank is an estimate.
 
 6.2 Rebuilding

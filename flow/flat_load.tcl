@@ -40,7 +40,8 @@ proc captured {args} {
 switch $corner {
   slow    { set pvt ss_100C_1v60 }
   fast    { set pvt ff_n40C_1v95 }
-  default { error "corner $corner is neither slow nor fast" }
+  typical { set pvt tt_025C_1v80 }
+  default { error "corner $corner is not slow, fast or typical" }
 }
 if {$mode ni {func shift}} {
   error "mode $mode is neither func nor shift"

@@ -34,7 +34,7 @@ number='^-?[0-9]+([.][0-9]+)?$'
 # -----------------------------------------------------------------------------
 # One sta session: session SCRIPT NAME MODE CORNER
 # -----------------------------------------------------------------------------
-# Each session loads one corner, so sessions run side by side, four at most.
+# Each session loads one corner, so sessions run side by side, six at most.
 session() {
   local script=$1 name=$2 mode=$3 corner=$4
   local dir=$out/$name
@@ -85,7 +85,7 @@ timing() {
   local started=$SECONDS
   local names=()
   for mode in func shift; do
-    for corner in slow fast; do
+    for corner in slow fast typical; do
       session flat_timing.tcl "timing/${mode}_$corner" $mode $corner &
       names+=("timing/${mode}_$corner")
     done
@@ -135,13 +135,13 @@ timing() {
 # -----------------------------------------------------------------------------
 insertion() {
   local started=$SECONDS
-  for corner in slow fast; do
+  for corner in slow fast typical; do
     session insertion_delay.tcl "insertion/$corner" func $corner &
   done
   wait
 
   local failed=0
-  for corner in slow fast; do
+  for corner in slow fast typical; do
     local name=insertion/$corner
     local problem
     problem=$(broken "$name")
