@@ -15,15 +15,15 @@ alder_cce,timed_endpoints,21424
 alder_cce,wire_length_um,2.67298e+06
 alder_lane,bench_sample_cycles,163.41
 alder_lane,bench_sweep_cycles,32600.4
-alder_lane,cell_area_um2,424296
+alder_lane,cell_area_um2,399738
 alder_lane,core_area_um2,771072
 alder_lane,die_area_um2,793710
 alder_lane,excepted_endpoints,0
 alder_lane,exceptions,2
-alder_lane,hold_slack_ns,0.104178
+alder_lane,hold_slack_ns,0.094806
 alder_lane,period_ns,12.2
-alder_lane,power_mw,39.9019
-alder_lane,setup_slack_ns,-0.350685
-alder_lane,synth_cells,44561
-alder_lane,timed_endpoints,25622
-alder_lane,wire_length_um,2.05589e+06
+alder_lane,power_mw,37.929
+alder_lane,setup_slack_ns,0.171352
+alder_lane,synth_cells,39020
+alder_lane,timed_endpoints,25556
+alder_lane,wire_length_um,1.76424e+06
