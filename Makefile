@@ -181,9 +181,15 @@ eco-top: route-top
 	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS) \
 	  $(LANE_VIEWS_DIR)/alder_lane_typical.lib)
 
-# The merged GDS holds the lane's routed layout
-final-top: eco-top final-lane
-	$(call final,alder_cce,eco,$(LANE)/final.gds)
+# The merged GDS holds the lane's routed layout. TOP_FINAL_SOURCE=route takes
+# the top's routed database, when its ECO stage is left out.
+TOP_FINAL_SOURCE ?= eco
+ifeq ($(filter route eco,$(TOP_FINAL_SOURCE)),)
+$(error TOP_FINAL_SOURCE is $(TOP_FINAL_SOURCE), not route or eco)
+endif
+
+final-top: $(TOP_FINAL_SOURCE)-top final-lane
+	$(call final,alder_cce,$(TOP_FINAL_SOURCE),$(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
