@@ -41,6 +41,28 @@ proc rename_shadowed_nets {} {
   puts "final: $renamed nets named like an instance renamed"
 }
 rename_shadowed_nets
+
+# Cells kept out of repair lose that mark, and every cell joins the supply
+# nets: global_connect left the supply pins of the top's SRAM buffers, which
+# were marked, unconnected (1,024 pins in the first sign-off run of record 13)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+if {$open_supply} {
+  error "final: $open_supply supply pins on no net"
+}
 write_db [stage_file final.odb]
 
 # The GDS merge reads the DEF from the flow's results folder
