@@ -220,7 +220,7 @@ pictures:
 	mkdir -p build/pictures
 	for level in alder_lane alder_cce; do \
 	  $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
-	    PICTURE_WIDTH=1400 PICTURE_FILE=$(CURDIR)/build/pictures/$${level}_final.png || exit 1; \
+	    PICTURE_WIDTH=$$(if [ $$level = alder_cce ]; then echo 700; else echo 900; fi) PICTURE_FILE=$(CURDIR)/build/pictures/$${level}_final.png || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------

@@ -447,3 +447,26 @@ folder outside the checkout. The flow runs at six threads for the lane and
 eight for the top, fixed in the Makefile, since placement and routing repeat
 exactly only at one thread count.
 
+
+6.3 Clock insertion and flat timing
+-----------------------------------
+
+The clock insertion of run record 13, read flat on the sign-off outputs
+(``flow/run_flat.sh insertion``), is listed below in ns, worst of each group.
+The top's own figures and the banks' rest on the SRAM's typical-only model
+and are estimates.
+
+=============================== ========= ========= =========
+Clock pins                      ss        tt        ff
+=============================== ========= ========= =========
+``u_lane0/clk`` to ``u_lane3``  1.36-2.15 0.78-1.22 0.53-0.81
+SRAM ``clk0`` and ``clk1``      4.56      2.58      1.71
+Top flip-flops                  4.48      2.54      1.70
+Lane 0 flip-flops               5.06      2.76      1.81
+Lane 3 flip-flops               5.85      3.21      2.09
+=============================== ========= ========= =========
+
+Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
+shift at every corner. In func, setup read +0.171 ns at ss (the lane's own
+path) and hold +0.005 ns at ff and tt (the top's bank write data into the
+SRAM's ``din0``).

@@ -36,6 +36,10 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 12a    alder_cce    detailed route  +0.624     0          +0.033 0        0     not kept               12_second_signoff
 12b    alder_lane   sign-off        -0.351     -7.219     +0.104 0        0     424,296 (57%)          12_second_signoff
 12c    alder_cce    sign-off        +1.085     0          -0.003 0        0     283,353 own cells      12_second_signoff
+13a    alder_lane   global route    -0.004     -0.004     +0.063 0        n/r   411,466 (53%)          13_closure
+13b    alder_lane   sign-off        +0.171     0          +0.095 0        0     399,740 (52%)          13_closure
+13c    alder_cce    detailed route  -0.195     -4.884     +0.005 0        n/r   not kept               13_closure
+13d    alder_cce    sign-off        +1.189     0          +0.005 0        0     284,720 own cells      13_closure
 14     alder_cce    mutant check    --         --         --     --       --    --                     14_mutants
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
@@ -47,3 +51,5 @@ Runs 11a to 11c and 12a give the flow's own extraction after detailed
 routing and after the top's ECO stage, not sign-off figures. Sign-off also reads hold at tt: run 12c
 read -0.0104 ns there. In run 12 the lane is the routed lane without its
 ECO stage.
+Run 13c is the flow's own extraction with the kit's rule sets. Run 13d's
+hold is read at tt and ff; it rests on the SRAM's typical-only model.
