@@ -213,7 +213,10 @@ lane's run was made after its pending rows had been rewritten, the top's
 before, so the top's verdict is FAIL on two rows that no longer fail (lvs,
 slack) and on ``clocks``, which was new. The pending list was rewritten
 from that run and the top was not run again. The figures are compared
-below with record 12.
+below with record 12. Run again on the same outputs with the rewritten
+pending list (without ``--record``, ``runs/signoff_13/alder_cce_second.txt``),
+the top gave SIGNOFF OPEN with 27 checks passed, open antenna, clocks,
+electrical and levels.
 
 ====================== ===================== ===================== ===================== =====================
 Figure                 Lane, record 12       Lane, record 13       Top, record 12        Top, record 13
@@ -267,5 +270,5 @@ of both levels. The lane clock pins arrive from 1.342 ns (lane 0) to
 - The top's ECO stage did not complete, so its 35 slew misses and one
   antenna net stand, and its hold margin is 5 ps.
 - The new clock pin slew misses at the top (7 pins) were not traced.
-- The top was not run through sign-off again with the rewritten pending
-  list, and ``signoff run --release`` was not run on either level.
+- ``signoff run --release`` was not run on either level, and no clean
+  ``make signoff`` was run.

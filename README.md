@@ -15,11 +15,12 @@ The design is **not signed off**. The latest whole sign-off runs are those
 of run record 13 (`runs/13_closure.rst`), recorded in `runs/signoff.csv`,
 on the RTL and flow of commit c82879b (section 10 of the record lists the
 lane stages that ran on earlier versions of their scripts). The lane is
-SIGNOFF OPEN (24 checks pass; open rtl, clocks, electrical). The top's run
-gave SIGNOFF FAIL on two pending rows that no longer fail (lvs, slack) and
-on a new clock pin slew miss; with the pending list rewritten from that run
-its open rows are antenna (1 net), electrical (35 slew pins), clocks (7
-pins) and levels. Flat timing, insertion and the scan shift pass. Release
+SIGNOFF OPEN (24 checks pass; open rtl, clocks, electrical). The top's
+recorded run gave SIGNOFF FAIL on two pending rows that no longer failed
+(lvs, slack) and on a new clock pin slew miss. Run again on the same
+outputs with the pending list rewritten, it is SIGNOFF OPEN (27 checks
+pass; open antenna with 1 net, electrical with 35 slew pins, clocks with 7
+pins, and levels). Flat timing, insertion and the scan shift pass. Release
 1.0 is not declared.
 
 ## Targets and results
