@@ -181,9 +181,12 @@ eco-top: route-top
 	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS) \
 	  $(LANE_VIEWS_DIR)/alder_lane_typical.lib)
 
-# The merged GDS holds the lane's routed layout. TOP_FINAL_SOURCE=route takes
-# the top's routed database, when its ECO stage is left out.
-TOP_FINAL_SOURCE ?= eco
+# The merged GDS holds the lane's routed layout. The top's final database is
+# its routed one: its ECO stage stopped on congestion in the incremental
+# global route (GRT-0232, run record 13), and with congestion allowed the
+# router refused kept wires (DRT-1010) and rerouted the whole top (run
+# record 15). TOP_FINAL_SOURCE=eco takes the ECO stage.
+TOP_FINAL_SOURCE ?= route
 ifeq ($(filter route eco,$(TOP_FINAL_SOURCE)),)
 $(error TOP_FINAL_SOURCE is $(TOP_FINAL_SOURCE), not route or eco)
 endif
@@ -230,10 +233,19 @@ pictures:
 # project's own checks of the assembly
 SIGNOFF := build/signoff
 
+# The two levels' runs go side by side, on 6 and 8 of the machine's cores.
 signoff: handoff
-	signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane
-	signoff run signoff/alder_cce.toml -j $(THREADS) --out $(SIGNOFF)/alder_cce
+	mkdir -p $(SIGNOFF)
+	(signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane \
+	  > $(SIGNOFF)/alder_lane.log 2>&1; echo $$? > $(SIGNOFF)/alder_lane.status) & \
+	(signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --out $(SIGNOFF)/alder_cce \
+	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status) & \
+	wait
+	tail -n 3 $(SIGNOFF)/alder_lane.log $(SIGNOFF)/alder_cce.log
+	test "$$(cat $(SIGNOFF)/alder_lane.status)" = 0 && test "$$(cat $(SIGNOFF)/alder_cce.status)" = 0
 	bash tests/scan/run_scan_shift.sh
+	bash tests/bank_latency/run_bank_latency.sh
+	bash tests/reset_xcheck/run_reset_xcheck.sh
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh timing
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh insertion
 

@@ -458,6 +458,40 @@ split_clock_leaves 0.12 $root_buffer
 estimate_parasitics -placement
 split_clock_leaves 0.105 $root_buffer {u_row_store/*}
 detailed_placement
+
+# Dummy loads beside their leaf buffers
+# Legalization can take a dummy load of the tree builder far from the leaf
+# that it loads: at the top, clkload8 sat 683 um from its buffer, and that
+# wire put 7 register clock pins of the leaf at up to 216 ps at tt in run
+# record 13.
+set moved_loads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sky130_fd_sc_hd__clk*_* $master] || [llength [$inst getITerms]] < 2} {
+    continue
+  }
+  set outputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : 0}
+  }]
+  set input [$inst findITerm A]
+  if {1 in $outputs || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] dx dy
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > [dbu 20.0]} {
+        $inst setLocation $dx $dy
+        lappend moved_loads "[$inst getName] [expr {(abs($x - $dx) + abs($y - $dy)) / [dbu 1.0]}]"
+      }
+    }
+  }
+}
+puts "dummy loads moved to their leaves: [llength $moved_loads] ([join $moved_loads {, }] um)"
+if {[llength $moved_loads]} {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # The builder balances the few ungated registers on the port's own net

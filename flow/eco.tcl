@@ -174,6 +174,14 @@ set before [placement_state]
 set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1]
 
 global_route -start_incremental
+# Nets that the repair changes take the placement estimate, the others keep
+# the extracted parasitics. Without an estimate the repair read changed nets
+# by wire load models (EST-0027), and sign-off read 10 slew misses on one
+# 450 um net after this stage in run record 13.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [stage_file route_kit_$corner.spef]
+}
 # The margins leave room for the diodes that this round's antenna repair
 # adds and for the gap to sign-off's extraction.
 repair_design -slew_margin 30 -cap_margin 20

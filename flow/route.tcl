@@ -139,7 +139,10 @@ if {$step eq "global"} {
   # capacitance, setup 0.2 ns and hold 0.1 ns together stopped the lane's
   # reroute after antenna repair on congestion, GRT-0232, in three earlier
   # runs.)
-  repair_design -slew_margin 20 -cap_margin 10
+  # A level's settings may raise the slew margin (GROUTE_SLEW_MARGIN) and
+  # add options (GROUTE_REPAIR_OPTIONS).
+  set slew_margin [expr {[info exists ::env(GROUTE_SLEW_MARGIN)] ? $::env(GROUTE_SLEW_MARGIN) : 20}]
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}[env_list GROUTE_REPAIR_OPTIONS]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

@@ -24,6 +24,7 @@
 namespace eval scan {
   variable column 20.0
   variable lockup_master sky130_fd_sc_hd__dlxtn_1
+  variable repeater_master sky130_fd_sc_hd__buf_4
 }
 
 # Location of an instance's origin, in um
@@ -173,6 +174,10 @@ proc scan::stitch {heads tails chain_file} {
   if {$lockup eq "NULL"} {
     error "scan: no master $lockup_master"
   }
+  set repeater_master [[ord::get_db] findMaster $scan::repeater_master]
+  if {$repeater_master eq "NULL"} {
+    error "scan: no master $scan::repeater_master"
+  }
   set file [open $chain_file w]
   puts $file "# Scan chains in shift order, written by flow/scan.tcl: one element a line,"
   puts $file "# 'flop NAME' or 'lockup NAME'; a chain's first flop takes its scan input."
@@ -213,14 +218,23 @@ proc scan::stitch {heads tails chain_file} {
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect $from_clock
         [$latch findITerm Q] connect $latch_out
-        # Halfway between the two flops, so that neither of the latch's nets
-        # spans the whole jump between clock groups: placed at the first
-        # flop, a latch drove 400 um of wire, which design repair left at a
-        # slew of 2.73 ns at ss in run record 12.
+        # The latch sits at the first flop, on that flop's clock leaf, and a
+        # buffer halfway to the next flop drives the jump between clock
+        # groups. Placed halfway itself, a latch was the worst clock pin of
+        # the lane (235.62 ps at tt on scan_lockup_7/GATE_N in run record
+        # 13); placed at the first flop without the buffer, it drove 400 um
+        # of wire at a slew of 2.73 ns at ss (run record 12).
         lassign [$from getLocation] fx fy
         lassign [$to getLocation] tx ty
-        $latch setLocation [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]
+        $latch setLocation $fx $fy
         $latch setPlacementStatus PLACED
+        set repeater [odb::dbInst_create $block $repeater_master "scan_lockup_buf_$lockups"]
+        set repeater_out [odb::dbNet_create $block "scan_lockup_d_$lockups"]
+        [$repeater findITerm A] connect $latch_out
+        [$repeater findITerm X] connect $repeater_out
+        $repeater setLocation [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]
+        $repeater setPlacementStatus PLACED
+        set latch_out $repeater_out
         puts $file "lockup [$latch getName]"
         set net $latch_out
         incr lockups

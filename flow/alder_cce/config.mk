@@ -94,6 +94,14 @@ export GROUTE_ANTENNA_OPTIONS = -jumper_only
 # the ratio to 39 and 15 in three rounds.
 export ANTENNA_ROUNDS = 8
 
+# The 35 slew misses of run record 13 sat on eight nets of 440 to 890 um,
+# driven by gates as small as buf_2 and loaded by up to 11 diodes, and
+# reached 1.178 ns against 1.0 at ss after the global-route repair with a
+# 20% margin had passed them. Repair at global route cuts such nets at
+# 600 um and keeps a 30% slew margin.
+export GROUTE_SLEW_MARGIN    = 30
+export GROUTE_REPAIR_OPTIONS = -max_wire_length 600
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
