@@ -12,6 +12,11 @@ export VERILOG_FILES    = $(addprefix $(PROJECT)/rtl/,alder_diag.sv alder_diag_m
 export SYNTH_BLACKBOXES =
 export ABC_AREA         = 1
 
+# FSM extraction is left out. Flattened, the cell's op_q was recoded one-hot,
+# four flops for the RTL's two, and the rtl check of run record 13 failed
+# on the 994 registers that depend on them.
+export SYNTH_ARGS      += -nofsm
+
 # The cell is flattened, so that constant inputs reach its multipliers: the
 # fourth multiplier's rounding input is zero, and the others' is zero in most
 # bits. Kept as modules, their logic on those bits stayed in the netlist,
