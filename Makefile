@@ -80,7 +80,7 @@ done
 
 .PHONY: pictures views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
         abstract-lane-views abstract-lane synth-top floorplan-top place-top cts-top groute-top \
-        route-top eco-lane eco-top final-top handoff signoff check-floorplan test-check-floorplan ci-flow
+        route-top eco-lane eco-top final-top handoff signoff signoff-lane signoff-top check-floorplan test-check-floorplan ci-flow
 
 # -----------------------------------------------------------------------------
 # SRAM views for the flow
@@ -233,21 +233,30 @@ pictures:
 # project's own checks of the assembly
 SIGNOFF := build/signoff
 
-# The two levels' runs go side by side, on 6 and 8 of the machine's cores.
-signoff: handoff
+# The lane's run goes while the top is built, and the top's run reads the
+# lane's verdict. A verdict other than PASS or OPEN fails the target only
+# once the project's own checks have run too.
+signoff-lane: final-lane abstract-lane
 	mkdir -p $(SIGNOFF)
-	(signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane \
-	  > $(SIGNOFF)/alder_lane.log 2>&1; echo $$? > $(SIGNOFF)/alder_lane.status) & \
-	(signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --out $(SIGNOFF)/alder_cce \
-	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status) & \
-	wait
-	tail -n 3 $(SIGNOFF)/alder_lane.log $(SIGNOFF)/alder_cce.log
-	test "$$(cat $(SIGNOFF)/alder_lane.status)" = 0 && test "$$(cat $(SIGNOFF)/alder_cce.status)" = 0
+	signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane \
+	  > $(SIGNOFF)/alder_lane.log 2>&1; echo $$? > $(SIGNOFF)/alder_lane.status
+	tail -n 1 $(SIGNOFF)/alder_lane.log
+
+signoff-top: handoff signoff-lane
+	signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --out $(SIGNOFF)/alder_cce \
+	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status
+	tail -n 1 $(SIGNOFF)/alder_cce.log
+
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-lane handoff
+	$(MAKE) --no-print-directory signoff-top
 	bash tests/scan/run_scan_shift.sh
 	bash tests/bank_latency/run_bank_latency.sh
 	bash tests/reset_xcheck/run_reset_xcheck.sh
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh timing
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh insertion
+	tail -n 1 $(SIGNOFF)/alder_lane.log $(SIGNOFF)/alder_cce.log
+	test "$$(cat $(SIGNOFF)/alder_lane.status)" = 0 && test "$$(cat $(SIGNOFF)/alder_cce.status)" = 0
 
 # -----------------------------------------------------------------------------
 # Checks
