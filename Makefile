@@ -235,15 +235,16 @@ SIGNOFF := build/signoff
 
 # The lane's run goes while the top is built, and the top's run reads the
 # lane's verdict. A verdict other than PASS or OPEN fails the target only
-# once the project's own checks have run too.
+# once the project's own checks have run too. Both runs write their figures
+# to runs/signoff.csv, which later runs compare with.
 signoff-lane: final-lane abstract-lane
 	mkdir -p $(SIGNOFF)
-	signoff run signoff/alder_lane.toml -j $(THREADS) --out $(SIGNOFF)/alder_lane \
+	signoff run signoff/alder_lane.toml -j $(THREADS) --record --out $(SIGNOFF)/alder_lane \
 	  > $(SIGNOFF)/alder_lane.log 2>&1; echo $$? > $(SIGNOFF)/alder_lane.status
 	tail -n 1 $(SIGNOFF)/alder_lane.log
 
 signoff-top: handoff signoff-lane
-	signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --out $(SIGNOFF)/alder_cce \
+	signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --record --out $(SIGNOFF)/alder_cce \
 	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status
 	tail -n 1 $(SIGNOFF)/alder_cce.log
 

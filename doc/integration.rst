@@ -244,7 +244,7 @@ Target                      Result
 ``make synth-top`` to
 ``make final-top``          the same stages for the top, on the finished lane's views
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-``make signoff``            every level, ``signoff run`` on both, scan shift, flat timing, insertion
+``make signoff``            every level, ``signoff run`` on both, scan shift, bank latency, reset, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
 ``make ci-flow``            the check and its test, on views of the placed lane
 =========================== =========================================================
@@ -278,14 +278,15 @@ clock tree      ``cts.odb``             tree, port-register adjustment, SDC read
 global route    ``groute.odb``          global route, repair on routed wires with margins, antenna repair
 detailed route  ``route.odb``           detailed route, antenna repair in rounds, fill, extraction at each corner
 ECO             ``eco.odb``             extraction, slew, capacitance, setup and hold repair, local legalization, route of the touched nets, antenna rounds, fill
-final           ``final.odb``           from ``eco.odb``: DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
+final           ``final.odb``           from ``eco.odb`` (lane) or ``route.odb`` (top): DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
 =============== ======================= ==============================================================
 
 The lane is synthesized in two parts, joined into one netlist by
 ``flow/synth.sh``. The diagonal cell is a black box in the lane's run, which
 uses ``ABC_AREA = 0`` (the flow's ``abc_speed`` script), and is synthesized
 alone and flattened with ``ABC_AREA = 1`` (the ``abc_area`` script, which
-maps with buffering and sizing). Flattening lets the constant rounding
+maps with buffering and sizing), without FSM extraction, which had recoded
+its two-bit ``op_q`` one-hot and failed the rtl check in record 13. Flattening lets the constant rounding
 inputs of its multipliers reach their logic. Kept as modules, that logic
 stayed in the netlist with constant nets, which placement did not time and
 repair did not buffer (6.24 ns of slew at ss in record 12). With ``ABC_AREA = 1`` for the whole lane the netlist
@@ -297,10 +298,12 @@ Every flop takes its scan twin before the core is sized. After global
 placement ``flow/scan.tcl`` stitches two chains a level between the RTL's
 head and tail registers. Flops are grouped by the net on their clock pin,
 the largest group is split between the chains by height, and each group is
-ordered out and back in 20 um columns. A ``sky130_fd_sc_hd__dlxtn_1``
-lockup latch sits halfway between the two flops wherever a chain changes
-clock net (eight in the lane,
-none in the top, whose flops share one net). The chain lists go to
+ordered out and back in 20 um columns. Wherever a chain changes clock
+net, a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch sits at the launching flop,
+on that flop's clock leaf, and a ``buf_4`` halfway to the next flop drives
+the jump (eight in the lane, none in the top, whose flops share one net).
+Placed halfway itself, a latch drew its leaf's wire out to it, and 13 clock
+pins of that leaf read up to 235.62 ps at tt in record 13. The chain lists go to
 ``scan_chains.txt`` for the shift simulation. The flow's SDCs
 (``*_flow.sdc``) leave ``scan_enable`` free, so that shift paths are timed
 and repaired with func.
@@ -330,7 +333,10 @@ again at 0.105 ns, since its dense rows read up to 154.53 ps at tt in
 record 12. Registers on a branch net move to the nearest leaf. The tree's non-default rule is taken off the lane's delay
 chain nets before global routing, which otherwise stopped with GRT-0183.
 The split buffer's net takes the suffix ``_net``, since a net named like
-an instance makes SPEF ambiguous.
+an instance makes SPEF ambiguous. A dummy load of the tree builder that
+legalization left more than 20 um from its leaf buffer is moved back beside
+it, since one such load 683 um away put 7 of the top's clock pins over 150
+ps in record 13.
 
 At the top, a ``buf_8`` is placed at each SRAM ``dout1`` pin before the
 tree (``flow/alder_cce/sram_buffers.tcl``, which finds the pins by query),
@@ -342,16 +348,23 @@ ss, nom at tt, min at ff) and the cut resistances of the kit's technology
 LEF, as sign-off extracts them. The flow platform's single rule set had read
 the lane's setup 0.19 ns better than sign-off in record 12.
 
+The repair at global route keeps a slew margin of 20% in the lane and 30%
+in the top, whose routed nets between banks and lanes grew most, and the
+top's repair cuts nets at 600 um.
+
 Antenna repair after detailed routing runs in rounds: diodes to a margin of
 15% on the ratio, a detailed route of what they touch, and the check again,
-up to four rounds. In record 12 one round ran before the last detailed
+up to four rounds in the lane and eight in the top. In record 12 one round ran before the last detailed
 route, whose detours left two nets over the ratio that the flow's own check
 reported and sign-off read the same.
 
 The ECO stage always repairs slew and capacitance (margins 30% and 20%),
 setup (to 0.1 ns in the kit's extraction) and hold (to 0.1 ns at ss, ff and
 tt, since sign-off reads hold at tt as well), keeping ``clkbuf_1`` and
-``buf_1`` out of the repair. Only the instances that the repair added or
+``buf_1`` out of the repair. Nets that the repair changes take the
+placement estimate and the others keep their extracted parasitics; without
+an estimate the repair read changed nets by wire load models and left a
+450 um net at 1.65 ns in record 13. Only the instances that the repair added or
 resized, and the cells within a window around them, are free in the
 legalization; the window grows from 10 to 25 and 60 um when legalization
 fails. The wires of every net whose pins changed or moved are removed, and
@@ -360,7 +373,12 @@ when it leaves setup or hold more than 0.05 ns worse than it found them. In
 record 12 a legalization with only the changed cells free failed on five
 upsized flops in the row store (DPL-0036), and the fallback that freed every
 cell led to a detailed route of 1,218 nets that had not converged after 3.5
-hours.
+hours. The detailed router can refuse wires kept from the routed database
+(DRT-1010), and the stage then routes every signal net again, which takes
+about 40 minutes in the lane. The top's final database is its routed one,
+since its ECO stage stopped on congestion in the incremental global route
+(GRT-0232, record 13) and, with congestion allowed, on the congested guides
+of its first antenna round (DRT-0352, record 15).
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read
@@ -442,7 +460,9 @@ crosses a bank is an estimate.
 
 From a clean checkout, with the tools of the README and the kit in
 ``$PDK_ROOT``, ``make signoff`` builds both levels, the hand-off views, the
-sign-off runs and the project's own checks. ``build/`` may be a link to a
+sign-off runs and the project's own checks. The lane's sign-off runs while
+the top is built, and the top's run reads the lane's verdict. The whole run
+takes about four hours. ``build/`` may be a link to a
 folder outside the checkout. The flow runs at six threads for the lane and
 eight for the top, fixed in the Makefile, since placement and routing repeat
 exactly only at one thread count.
