@@ -130,11 +130,12 @@ route-lane: groute-lane
 eco-lane: route-lane
 	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
 
-# The lane's final database comes from its ECO stage. LANE_FINAL_SOURCE=route
-# takes the routed database instead, when the ECO stage is left out (run
-# record 12: its detailed route over the whole lane still had 9 violations
-# after 41 iterations and 3.5 hours).
-LANE_FINAL_SOURCE ?= eco
+# The lane's final database is its routed one. Its ECO stage routes every
+# net again (the router refuses the kept wires once they are extracted), and
+# in run record 15 that left setup at -0.248 ns against +0.056 ns before it,
+# which the stage's own guard stopped. LANE_FINAL_SOURCE=eco takes the ECO
+# stage.
+LANE_FINAL_SOURCE ?= route
 ifeq ($(filter route eco,$(LANE_FINAL_SOURCE)),)
 $(error LANE_FINAL_SOURCE is $(LANE_FINAL_SOURCE), not route or eco)
 endif
