@@ -476,14 +476,14 @@ every corner.
 -----------------
 
 The requirements estimate 17,000 cells a lane and 14,000 in the top. The
-synthesized netlists of run record 13 are larger, and the tables below give
+synthesized netlists of run record 15 are larger, and the tables below give
 their standard cells by unit, counted by ``flow/unit_cells.py``. Nothing was
 padded or cut to reach them.
 
 ========================= ========= =================================================
 Lane unit                 Cells     Content
 ========================= ========= =================================================
-Diagonal cell             18,822    four 18 by 18 carry-save multipliers, square root,
+Diagonal cell             18,930    four 18 by 18 carry-save multipliers, square root,
                                     reciprocal and their sequencing
 Rotator                   10,754    four 16 by 17 multipliers, adders, rounding,
                                     saturation and the free-running sums
@@ -493,7 +493,7 @@ Control                   1,490     command execution
 Gamma accumulator         1,035     accumulation of the gamma terms
 Scheduler                 762       rotation issue and retirement
 Ports, decoder and rest   590       port registers, command decoder, scan heads
-Lane                      39,020
+Lane                      39,128
 ========================= ========= =================================================
 
 ========================= ========= =================================================

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -13,12 +14,147 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 UNITS = "tests/mutants/units.sv"
+BOXES = "tests/mutants/boxes.sv"
 DEFAULT_WORK = "/var/cache/alder-build/mut/proofs"
 PROOF_SECONDS = 900
 
 SEQUENCER = ["rtl/alder_cce_sequencer.sv", "rtl/alder_cce_pair_table.sv"]
 DIAG = ["rtl/alder_diag.sv", "rtl/alder_diag_mult.sv", "rtl/alder_sqrt.sv", "rtl/alder_recip.sv"]
 LANE_CORE = DIAG + ["rtl/alder_lane_scheduler.sv", "rtl/alder_lane_control.sv"]
+DIAG_CUT = [path for path in DIAG if path != "rtl/alder_diag_mult.sv"]
+LANE_CORE_CUT = [path for path in LANE_CORE if path != "rtl/alder_diag_mult.sv"]
+
+# The diagonal cell's sequencer: op_q and step_q, and the strobes decoded
+# from them, for the proofs that state their own invariant.
+OP = "G(u_diag.op_q)"
+STEP = "G(u_diag.step_q)"
+
+
+def at(op, *steps):
+    return "(" + f"{OP} == 2'd{op} && (" + " || ".join(f"{STEP} == 5'd{step}" for step in steps) + "))"
+
+
+DIAG_SEQUENCE = [
+    f"G(u_diag.busy_q) == ({OP} != 2'd0)",
+    f"G(u_diag.form_scale_n) == {at(3, 22)}",
+    f"{OP} == 2'd0 ? {STEP} == 5'd0 : {STEP} >= 5'd1 && {STEP} <= ({OP} == 2'd1 ? 5'd11 : {OP} == 2'd2 ? 5'd6 : 5'd28)",
+    f"G(u_diag.qr_scale) == {at(1, 7)}",
+    f"G(u_diag.qr_finish) == {at(1, 11)}",
+    f"G(u_diag.form_exponent) == {at(3, 1)}",
+    f"G(u_diag.form_mantissa) == {at(3, 2)}",
+    f"G(u_diag.form_load_h) == {at(3, 7)}",
+    f"G(u_diag.form_scale_e) == {at(3, 10)}",
+    f"G(u_diag.form_phase) == {at(3, 14)}",
+    f"G(u_diag.form_sign) == {at(3, 15)}",
+    f"G(u_diag.form_angle) == {at(3, 26)}",
+    f"G(u_diag.form_product_u) == {at(3, 27)}",
+    f"G(u_diag.form_finish) == {at(3, 28)}",
+    f"G(u_diag.root_load) == ({at(1, 1)} || {at(3, 4, 9, 16)})",
+    f"G(u_diag.divide_root) == ({at(1, 6)} || {at(3, 9, 21)})",
+    f"G(u_diag.mult_inv) == ({at(1, 10)} || {at(3, 13, 25)})",
+]
+
+def D(name):
+    return f"G(u_diag.{name})"
+
+
+def DM(name):
+    return f"M(u_diag.{name})"
+
+
+def between(op, first, last):
+    return f"({OP} == 2'd{op} && {STEP} >= 5'd{first} && {STEP} <= 5'd{last})"
+
+
+# The reciprocal unit, for next_recip. Its digit count and every register
+# but the quotient are equal from the cycle after its last load, and the
+# quotient four more bits a cycle.
+RECIPROCAL_REGISTERS = ["rem_q", "divisor_q", "triple_q", "shift_q", "pow2_q", "zero_q", "count_q", "active_q"]
+QUOTIENT_BITS = (f"({OP} == 2'd1 ? ({STEP} >= 5'd10 ? 5'd16 : {STEP} >= 5'd7 ? 5'd4 * ({STEP} - 5'd6) : 5'd0)"
+                 f" : {OP} == 2'd3 ? ({STEP} >= 5'd13 ? 5'd16 : {STEP} >= 5'd10 ? 5'd4 * ({STEP} - 5'd9) : 5'd0)"
+                 f" : {OP} == 2'd2 ? ({STEP} >= 5'd6 ? 5'd16 : {STEP} >= 5'd2 ? 5'd4 * ({STEP} - 5'd2) : 5'd0)"
+                 f" : 5'd0)")
+
+RECIPROCAL = [
+    # digit count after each load
+    f"!{between(1, 7, 9)} || ({D('u_recip.active_q')} && {D('u_recip.count_q')} == 3'(5'd10 - {STEP}))",
+    f"!{between(3, 10, 12)} || ({D('u_recip.active_q')} && {D('u_recip.count_q')} == 3'(5'd13 - {STEP}))",
+    f"!{between(2, 2, 5)} || ({D('u_recip.active_q')} && {D('u_recip.count_q')} == 3'(5'd6 - {STEP}))",
+    # strobes of the unit, at every start in gate
+    f"{D('recip_prepare')} == {at(2, 1)}",
+    f"{DM('recip_prepare')} == ({OP} != 2'd0 && {STEP} == 5'd1)",
+    f"{D('recip_finish')} == {at(2, 6)}",
+    f"{DM('recip_finish')} == ({OP} != 2'd0 && {STEP} == 5'd6)",
+    # the unit after its last load
+    f"!({between(1, 7, 11)} || {between(3, 10, 28)} || {between(2, 2, 6)}) || ("
+    + " && ".join(f"{D('u_recip.' + name)} == {DM('u_recip.' + name)}" for name in RECIPROCAL_REGISTERS) + ")",
+    f"(({D('u_recip.quotient_q')} ^ {DM('u_recip.quotient_q')}) & ~(16'hFFFF << {QUOTIENT_BITS})) == 16'd0",
+    # a pending reciprocal and its result
+    f"!G(u_watch.pending) || ({between(2, 1, 6)} && !{D('recip_valid')} && !{DM('recip_valid')})"
+    f" || ({OP} == 2'd0 && {D('recip_valid')} && {DM('recip_valid')} && {D('recip_inv')} == {DM('recip_inv')}"
+    f" && {D('recip_shift')} == {DM('recip_shift')} && {D('recip_zero')} == {DM('recip_zero')})",
+]
+
+# The factor registers, for form_scale_n. gate's extra load after a clear is
+# replaced before a product of it is taken, so the multipliers of the two
+# copies see different inputs only in the cycles where nothing takes their
+# products.
+FACTOR_LOAD = [
+    f"{D('recip_prepare')} == {at(2, 1)}",
+    f"{D('recip_finish')} == {at(2, 6)}",
+    f"{DM('form_scale_n')} == {D('form_scale_n')} || {OP} == 2'd0",
+    f"{D('factor_a_q')} == {DM('factor_a_q')} || {OP} == 2'd0 || {OP} == 2'd2 || {between(1, 1, 7)} || {between(3, 1, 2)}",
+] + [
+    f"box{j}_same || {OP} == 2'd0 || {between(2, 2, 6)} || {between(1, 2, 8)} || {between(3, 2, 3)}" for j in range(3)
+] + [
+    f"box{j}_same || (!{D('norm_en_a_q')} && !{D('norm_en_b_q')})" for j in range(3)
+]
+
+# The formatter's leading selection, for compare_valid: register x of gold is
+# F(x) and of gate FM(x), and the rule registers are R(x).
+def F(name):
+    return f"G(u_formatter.{name})"
+
+
+def FM(name):
+    return f"M(u_formatter.{name})"
+
+
+def R(name):
+    return f"G(u_rules.{name})"
+
+
+SCANNING = f"({F('selecting')} || {F('compare_valid')})"
+NEXT_COMPARE = f"({F('compare_valid')} ? {F('compare_column')} : {F('scan_column')})"
+BELOW_NEXT = f"((17'd1 << {NEXT_COMPARE}) - 17'd1)"
+SELECTED_COUNT = " + ".join(f"5'({F('selected')}[{column}])" for column in range(16))
+
+SELECTION = [
+    # the extra compare: the first cycle after a selection reset, column 0
+    f"{F('compare_valid')} == {FM('compare_valid')} || (!{F('compare_valid')} && {R('reset_before')}"
+    f" && !{F('selecting')} && ({F('compare_column')} == 4'd0 || {R('short_risk')}) && {F('selected')} == 16'd0"
+    f" && !{F('best_valid')} && !{FM('best_valid')} && !{F('leading_ready')})",
+    # its result stands until the next selection clears it
+    f"({F('best_valid')} == {FM('best_valid')} && (!{F('best_valid')} || ({F('best_norm')} == {FM('best_norm')}"
+    f" && {F('best_column')} == {FM('best_column')})))"
+    f" || (!{F('best_valid')} && {FM('best_valid')} && !{SCANNING} && !{R('selecting')})",
+    # the scan, one compare behind the read
+    f"!{F('selecting')} || {F('compare_valid')} || {F('scan_column')} == 4'd0",
+    f"!{F('selecting')} || !{F('compare_valid')}"
+    f" || ({F('scan_column')} == {F('compare_column')} + 4'd1 && {F('compare_column')} != 4'd15)",
+    f"{F('selecting')} || {F('scan_column')} == 4'd0",
+    f"{F('selecting')} || !{F('compare_valid')} || {F('compare_column')} == 4'd15",
+    f"{R('selecting')} == ({SCANNING} || {F('leading_ready')})",
+    f"!{F('leading_ready')} || !{SCANNING}",
+    # one column is selected a selection, so one is still free while one runs
+    f"{R('started')} <= 5'd16",
+    f"!{R('selecting')} || ({R('started')} != 5'd0 && !{R('reset_before')})",
+    f"{SELECTED_COUNT} + 5'({R('selecting')} && !{F('leading_ready')}) == {R('started')}",
+    # a best column is one not yet selected
+    f"!{F('best_valid')} || !{SCANNING} || !{F('selected')}[{F('best_column')}]",
+    # with no best yet, every column before the next compare is selected
+    f"{F('best_valid')} || !{SCANNING} || ({F('selected')} & {BELOW_NEXT}) == {BELOW_NEXT}",
+]
 
 # Each mutant names the text it replaces, which must occur exactly once.
 PROOFS = {
@@ -31,11 +167,6 @@ PROOFS = {
         "top": "alder_cce_sequencer",
         "files": SEQUENCER,
     },
-}
-
-# Proofs that ended undecided so far. --open runs them; each still has to
-# end in PROVED before its survivor counts as settled.
-OPEN = {
     "compare_valid": {
         "place": "rtl/alder_cce_formatter.sv:178",
         "change": "compare_valid takes 1 in its clear branch",
@@ -44,12 +175,24 @@ OPEN = {
         "after": "compare_valid <= 1'b1;",
         "top": "formatter_rules",
         "files": ["rtl/alder_cce_formatter.sv"],
+        "cut": [],
+        "depth": 2,
+        "when": "G(legal)",
+        "exempt": [r"u_formatter\.(compare_valid|best_valid|best_norm|best_column)"],
+        "invariant": SELECTION,
     },
     "compare_valid_rules": {
         "place": "rtl/alder_cce_sequencer.sv",
         "change": "none: the sequencer keeps the rules that the compare_valid proof assumes",
         "top": "sequencer_rules",
         "files": SEQUENCER,
+        "property": True,
+    },
+    "leading_rules": {
+        "place": "rtl/alder_cce_regfile.sv",
+        "change": "none: the register file keeps the run_leading rule that compare_valid_rules assumes",
+        "top": "leading_rules",
+        "files": ["rtl/alder_cce_regfile.sv"],
         "property": True,
     },
     "form_scale_n": {
@@ -59,7 +202,12 @@ OPEN = {
         "before": "form_scale_n <= 1'b0;",
         "after": "form_scale_n <= next_form && (step_next == 5'd22);",
         "top": "diag_unit",
-        "files": DIAG,
+        "files": DIAG_CUT,
+        "cut": ["alder_diag_mult"],
+        "depth": 2,
+        "when": "G(legal_before)",
+        "exempt": [r"u_diag\.factor_a_q", r"u_diag\.form_scale_n", r"box[0-2]_same"],
+        "invariant": DIAG_SEQUENCE + FACTOR_LOAD,
     },
     "next_recip": {
         "place": "rtl/alder_diag.sv:135",
@@ -67,10 +215,35 @@ OPEN = {
         "file": "rtl/alder_diag.sv",
         "before": "assign next_recip = (op_next == OP_RECIP);",
         "after": "assign next_recip = 1'b1;",
+        "top": "diag_recip_unit",
+        "files": DIAG_CUT,
+        "cut": ["alder_diag_mult"],
+        "depth": 2,
+        "exempt": [r"u_diag\.recip_(prepare|finish|valid|inv|shift|zero)", r"u_diag\.u_recip\..*"],
+        "invariant": DIAG_SEQUENCE + RECIPROCAL,
+    },
+    "recip_reads": {
+        "place": "rtl/alder_lane_control.sv",
+        "change": "none: the control reads the cell's reciprocal only while one is pending",
         "top": "lane_core",
-        "files": LANE_CORE,
+        "files": LANE_CORE_CUT,
+        "cut": ["alder_diag_mult"],
+        "property": True,
+    },
+    "norm_idle": {
+        "place": "rtl/alder_lane_control.sv",
+        "parameters": {"RULE": 1},
+        "change": "none: norm words reach the cell only while it is idle (the rule of form_scale_n)",
+        "top": "lane_core",
+        "files": LANE_CORE_CUT,
+        "cut": ["alder_diag_mult"],
+        "property": True,
     },
 }
+
+# Proofs still undecided, which --open runs; none at present. Each has to
+# end in PROVED before its survivor counts as settled.
+OPEN = {}
 
 # Mutants that change the ports; each proof must end in a counterexample.
 OBSERVABLE = {
@@ -94,6 +267,51 @@ OBSERVABLE = {
 }
 
 
+# The cut proofs above, each on a change of the cell's busy output (a port
+# of the cell and of the lane's scheduler and control).
+BUSY_EARLY = {
+    "place": "rtl/alder_diag.sv:163",
+    "change": "busy_q clear during reciprocals",
+    "file": "rtl/alder_diag.sv",
+    "before": "busy_q <= (op_next != OP_IDLE);",
+    "after": "busy_q <= (op_next != OP_IDLE) && (op_next != OP_RECIP);",
+}
+OBSERVABLE["next_recip_busy"] = dict(PROOFS["next_recip"], **BUSY_EARLY)
+OBSERVABLE["form_scale_n_busy"] = dict(PROOFS["form_scale_n"], **BUSY_EARLY)
+OBSERVABLE["recip_reads_unheld"] = dict(
+    PROOFS["recip_reads"],
+    place="rtl/alder_lane_scheduler.sv:122",
+    change="the scheduler ignores hold (survivor 95's change)",
+    file="rtl/alder_lane_scheduler.sv",
+    before="assign start_ready = state == Idle && !hold && packet_valid && packet_first;",
+    after="assign start_ready = state == Idle && packet_valid && packet_first;",
+)
+
+OBSERVABLE["norm_idle_unstreamed"] = dict(
+    PROOFS["norm_idle"],
+    place="rtl/alder_lane_control.sv:258",
+    change="norm words leave the control outside its stream state",
+    file="rtl/alder_lane_control.sv",
+    before="assign norm_en_a = state == Stream && (pass1 || norm) && arrive_a;",
+    after="assign norm_en_a = (pass1 || norm) && arrive_a;",
+)
+OBSERVABLE["compare_valid_count"] = dict(
+    PROOFS["compare_valid"],
+    place="rtl/alder_cce_formatter.sv:110",
+    change="words_received counts two a word",
+    before="words_received <= words_received + 5'd1;",
+    after="words_received <= words_received + 5'd2;",
+)
+OBSERVABLE["leading_rules_uncapped"] = dict(
+    PROOFS["leading_rules"],
+    place="rtl/alder_cce_regfile.sv:182",
+    change="run_leading takes LEADING without the cap at 16",
+    file="rtl/alder_cce_regfile.sv",
+    before="run_leading <= (leading > 5'd16) ? 5'd16 : leading;",
+    after="run_leading <= leading;",
+)
+
+
 def fail_setup(message):
     print(f"prove: {message}", file=sys.stderr)
     sys.exit(2)
@@ -110,14 +328,17 @@ def make_sources(work, proof):
             raise RuntimeError(f"missing {path}")
         shutil.copy(source, gold)
         shutil.copy(source, gate)
-    if proof.get("property"):
+    if "before" not in proof:
         return
+
+    # A property proof with a change takes it in its only copy, gold.
     with open(os.path.join(ROOT, proof["file"])) as handle:
         text = handle.read()
     count = text.count(proof["before"])
     if count != 1:
         raise RuntimeError(f"'{proof['before']}' occurs {count} times in {proof['file']}, not once")
-    with open(os.path.join(gate, os.path.basename(proof["file"])), "w") as handle:
+    changed = gold if proof.get("property") else gate
+    with open(os.path.join(changed, os.path.basename(proof["file"])), "w") as handle:
         handle.write(text.replace(proof["before"], proof["after"]))
 
 
@@ -132,14 +353,15 @@ def read_script(side, proof):
 
 # Both copies start from zeros. Inputs are free in every cycle, and each
 # output bit of the two copies is compared in every cycle. A property proof
-# takes one copy, whose single output must stay 0.
-def yosys_script(proof):
-    if proof.get("property"):
+# takes one copy, whose single output must stay 0. A cut proof brings its
+# own design from cut_build.
+def yosys_script(proof, design=None):
+    if design is None and proof.get("property"):
         design = ("plugin -i slang\n"
                   + read_script("gold", proof)
                   + f"design -copy-from gold -as {proof['top']} gold\n"
                   f"hierarchy -top {proof['top']}\n")
-    else:
+    elif design is None:
         design = ("plugin -i slang\n"
                   + read_script("gold", proof)
                   + read_script("gate", proof)
@@ -164,6 +386,133 @@ def yosys_script(proof):
             "write_aiger -zinit miter.aig\n")
 
 
+# Stage 1 of a cut proof: one copy, flattened, with every instance of a cut
+# module turned into ports named <instance>__<port>, and the named internal
+# wires brought out as outputs.
+def cut_script(side, proof):
+    names = " ".join(f"{side}/{os.path.basename(path)}" for path in proof["files"] + [UNITS])
+    parameters = " ".join(f"-G {key}={value}" for key, value in proof.get("parameters", {}).items())
+    script = (f"plugin -i slang\n"
+              f"read_verilog -sv -lib {side}/{os.path.basename(BOXES)}\n"
+              f"read_slang --top {proof['top']} {parameters} --ignore-assertions --ignore-timing --compat vcs {names}\n"
+              f"proc\n"
+              f"hierarchy -top {proof['top']}\n"
+              f"flatten\n"
+              f"opt_clean\n")
+    for module in proof.get("cut", []):
+        script += f"expose -evert -sep __ t:{module}\n"
+    script += "delete =A:blackbox\n"
+    if "invariant" in proof:
+        script += "memory_map\nopt_clean\nexpose -dff\n"
+    return script + f"rename {proof['top']} {side}\nwrite_json {side}.json\n"
+
+
+def json_ports(path, side):
+    with open(path) as handle:
+        module = json.load(handle)["modules"][side]
+    return {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+
+
+# Stage 2: the two copies share every input. A cut instance of gold takes
+# free outputs, and the same instance of gate takes the same values when its
+# inputs equalled gold's in the cycle before, else values of its own, which
+# holds for any function with a one-cycle register. A property proof takes
+# gold alone, with its cut outputs free, and its output bad.
+def pair_source(proof, ports):
+    def name_of(side, name):
+        return f"\\{side}_{name} "
+
+    instances = sorted({name.rsplit("__", 1)[0] for name in ports if "__" in name})
+    box_of = {instance: f"box{index}" for index, instance in enumerate(instances)}
+    sides = ["gold"] if proof.get("property") else ["gold", "gate"]
+    head = ["module pair (", "  input wire clk,"]
+    body = []
+    for name, (direction, width) in ports.items():
+        if direction == "input" and name != "clk":
+            if "__" not in name:
+                head.append(f"  input wire [{width - 1}:0] {name_of('in', name)},")
+            else:
+                for side in sides:
+                    head.append(f"  input wire [{width - 1}:0] {name_of('free_' + side, name)},")
+    head.append("  output wire trigger")
+    head.append(");")
+    for side in sides:
+        for name, (direction, width) in ports.items():
+            if direction == "output":
+                body.append(f"  wire [{width - 1}:0] {name_of(side, name)};")
+    for instance in instances:
+        box = box_of[instance]
+        inputs = [name for name, (direction, width) in ports.items()
+                  if direction == "output" and name.rsplit("__", 1)[0] == instance and not name.endswith("__clk")]
+        same = " && ".join(f"({name_of('gold', name)} == {name_of('gate', name)})" for name in inputs) if len(sides) == 2 else "1'b1"
+        body.append(f"  reg {box}_same = 1'b1;")
+        body.append(f"  always @(posedge clk) {box}_same <= {same};")
+    for side in sides:
+        connections = ["    .clk(clk)"]
+        for name, (direction, width) in ports.items():
+            if name == "clk":
+                continue
+            if direction == "output":
+                value = name_of(side, name)
+            elif "__" not in name:
+                value = name_of("in", name)
+            elif side == "gold":
+                value = name_of("free_gold", name)
+            else:
+                box = box_of[name.rsplit("__", 1)[0]]
+                value = f"({box}_same ? {name_of('free_gold', name)} : {name_of('free_gate', name)})"
+            connections.append(f"    .\\{name} ({value})")
+        body.append(f"  {side} u_{side} (\n" + ",\n".join(connections) + "\n  );")
+    if proof.get("property"):
+        body.append(f"  assign trigger = |{name_of('gold', 'bad')};")
+        return "\n".join(head + body + ["endmodule", ""])
+    outputs = [name for name, (direction, width) in ports.items()
+               if direction == "output" and "__" not in name and "." not in name]
+    differ = " | ".join(f"|({name_of('gold', n)} ^ {name_of('gate', n)})" for n in outputs)
+    if "invariant" not in proof:
+        body.append(f"  assign trigger = {differ};")
+        return "\n".join(head + body + ["endmodule", ""])
+
+    # Every register of the two copies is equal but those the proof names,
+    # for which its own terms hold instead, and every cut instance sees
+    # equal inputs. G(x) and M(x) name register x of gold and of gate.
+    def expand(term):
+        return re.sub(r"([GM])\(([^()]+)\)", lambda m: name_of("gold" if m.group(1) == "G" else "gate", m.group(2)), term)
+
+    registers = [name for name, (direction, width) in ports.items()
+                 if direction == "output" and "." in name and "__" not in name]
+    terms = [f"({name_of('gold', n)} == {name_of('gate', n)})" for n in registers
+             if not any(re.fullmatch(pattern, n) for pattern in proof["exempt"])]
+    terms += [f"{box}_same" for box in sorted(box_of.values())
+              if not any(re.fullmatch(pattern, box + "_same") for pattern in proof["exempt"])]
+    terms += [f"({expand(term)})" for term in proof["invariant"]]
+    body.append("  wire holds = " + " &&\n    ".join(terms) + ";")
+    body.append(f"  assign trigger = {differ} | ({expand(proof.get('when', '1'))} && !holds);")
+    return "\n".join(head + body + ["endmodule", ""])
+
+
+def cut_build(work, proof):
+    sides = ["gold"] if proof.get("property") else ["gold", "gate"]
+    for side in sides:
+        shutil.copy(os.path.join(ROOT, BOXES), os.path.join(work, side))
+        with open(os.path.join(work, f"{side}.ys"), "w") as handle:
+            handle.write(cut_script(side, proof))
+        with open(os.path.join(work, f"{side}.log"), "w") as log:
+            built = subprocess.run(["yosys", "-q", f"{side}.ys"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
+        if built.returncode != 0:
+            raise RuntimeError(f"stage 1 failed, see {work}/{side}.log")
+    gold_ports = json_ports(os.path.join(work, "gold.json"), "gold")
+    if len(sides) == 2 and json_ports(os.path.join(work, "gate.json"), "gate") != gold_ports:
+        raise RuntimeError("the two copies have different ports")
+    with open(os.path.join(work, "pair.v"), "w") as handle:
+        handle.write(pair_source(proof, gold_ports))
+    reads = "".join(f"read_json {side}.json\n" for side in sides)
+    return (reads + "read_verilog -sv pair.v\n"
+            "hierarchy -top pair\n"
+            "proc\n"
+            "flatten\n")
+
+
 def run_proof(name, proof, work_root, seconds):
     work = os.path.join(work_root, name)
     if os.path.isdir(work):
@@ -174,15 +523,26 @@ def run_proof(name, proof, work_root, seconds):
         make_sources(work, proof)
     except (OSError, RuntimeError) as error:
         return "ERROR", str(error), 0.0
+    try:
+        script = yosys_script(proof, cut_build(work, proof) if "cut" in proof else None)
+    except (OSError, RuntimeError) as error:
+        return "ERROR", str(error), time.time() - start
     with open(os.path.join(work, "miter.ys"), "w") as handle:
-        handle.write(yosys_script(proof))
+        handle.write(script)
     with open(os.path.join(work, "yosys.log"), "w") as log:
         built = subprocess.run(["yosys", "-q", "miter.ys"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0 or not os.path.isfile(os.path.join(work, "miter.aig")):
         return "ERROR", f"miter build failed, see {work}/yosys.log", time.time() - start
 
-    # dprove: bounded check, then induction over matched signals, then PDR
-    command = ["prlimit", f"--cpu={seconds + 300}", "yosys-abc", "-c", f"read_aiger miter.aig; print_stats; dprove -v -T {seconds}"]
+    # dprove: bounded check, then induction over matched signals, then PDR.
+    # A proof that states its own invariant is k-induction: a bounded check
+    # of the first k + 2 cycles and the inductive step over k cycles.
+    depth = proof.get("depth", 0)
+    if depth:
+        engine = f"bmc3 -F {depth + 2} -T {seconds}; ind -F {depth} -T {seconds} -v"
+    else:
+        engine = f"dprove -v -T {seconds}"
+    command = ["prlimit", f"--cpu={seconds + 300}", "yosys-abc", "-c", f"read_aiger miter.aig; print_stats; {engine}"]
     with open(os.path.join(work, "dprove.cmd"), "w") as handle:
         handle.write(f"cd {work} && " + " ".join(f"'{part}'" if " " in part else part for part in command) + "\n")
     try:
@@ -197,10 +557,12 @@ def run_proof(name, proof, work_root, seconds):
 
     stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", output)
     size = f"{stats.group(3)} latches, {stats.group(4)} AND nodes" if stats else "size unread"
-    if re.search(r"^Networks are equivalent", output, re.M):
+    bounded = re.search(r"No output asserted in (\d+) frames", output)
+    base_case = not depth or (bounded and int(bounded.group(1)) >= depth + 2)
+    if base_case and re.search(r"^Networks are equivalent", output, re.M):
         return "PROVED", f"{'property holds' if proof.get('property') else 'equivalent'} ({size})", elapsed
     failed = re.search(r"Output \d+ of miter \S+ was asserted in frame (\d+)", output)
-    if re.search(r"Networks are NOT EQUIVALENT", output) and failed:
+    if (re.search(r"Networks are not equivalent", output, re.I) or depth) and failed:
         return "DIFFERS", f"counterexample in frame {failed.group(1)} ({size})", elapsed
     return "UNDECIDED", f"no verdict, see {work}/dprove.log ({size})", elapsed
 
@@ -213,7 +575,7 @@ def main():
     parser.add_argument("--open", action="store_true", help="run the proofs that ended undecided so far")
     parser.add_argument("--list", action="store_true", help="list the proofs")
     parser.add_argument("--work", default=os.environ.get("MUTANT_PROOF_DIR", DEFAULT_WORK))
-    parser.add_argument("--seconds", type=int, default=PROOF_SECONDS, help="time of the closing reachability step of one proof")
+    parser.add_argument("--seconds", type=int, default=PROOF_SECONDS, help="time limit of the reachability step of one proof, or of each step of its k-induction")
     arguments = parser.parse_args()
 
     table = OBSERVABLE if arguments.observable else OPEN if arguments.open else PROOFS

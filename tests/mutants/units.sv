@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 // Diagonal cell under the lane's rule that norm words never arrive while the
-// cell is busy or starting (its norm_idle assertion). Once an input breaks
+// cell is busy or starting (its norm_idle assertion, which the rule
+// norm_idle proves on lane_core). Once an input breaks
 // the rule, every output reads 0 from that cycle on, so the proof compares
 // the two copies only over legal input sequences.
 module diag_unit (
@@ -101,11 +102,138 @@ module diag_unit (
 
 endmodule
 
+// Diagonal cell with its reciprocal outputs compared only where the lane
+// control reads them: recip_valid from the cycle after a reciprocal starts
+// until it is seen, and recip_inv, recip_shift and recip_zero with that
+// recip_valid. The rule recip_reads shows that the control reads them only
+// then. Every other output is compared in every cycle, with all inputs free.
+module diag_recip_unit (
+  input  logic               clk,
+  input  logic               clear,
+  input  logic               qr_start,
+  input  logic [14:0]        qr_r,
+  input  logic signed [15:0] qr_ai,
+  input  logic signed [15:0] qr_aq,
+  input  logic               recip_start,
+  input  logic [14:0]        recip_value,
+  input  logic               norm_clear,
+  input  logic               norm_en_a,
+  input  logic [31:0]        norm_word_a,
+  input  logic               norm_en_b,
+  input  logic [31:0]        norm_word_b,
+  input  logic               form_start,
+  input  logic signed [39:0] form_gamma_i,
+  input  logic signed [39:0] form_gamma_q,
+  output logic [255:0]       outputs
+);
+
+  logic               qr_valid;
+  logic               qr_identity;
+  logic signed [16:0] qr_c;
+  logic signed [16:0] qr_si;
+  logic signed [16:0] qr_sq;
+  logic [14:0]        qr_rho;
+  logic               qr_saturated;
+  logic               recip_valid;
+  logic [16:0]        recip_inv;
+  logic [4:0]         recip_shift;
+  logic               recip_zero;
+  logic [39:0]        norm_alpha;
+  logic [39:0]        norm_beta;
+  logic               form_valid;
+  logic               form_skip;
+  logic signed [16:0] form_c;
+  logic signed [16:0] form_ui;
+  logic signed [16:0] form_uq;
+  logic               busy;
+
+  alder_diag u_diag (
+    .clk          (clk),
+    .clear        (clear),
+    .qr_start     (qr_start),
+    .qr_r         (qr_r),
+    .qr_ai        (qr_ai),
+    .qr_aq        (qr_aq),
+    .qr_valid     (qr_valid),
+    .qr_identity  (qr_identity),
+    .qr_c         (qr_c),
+    .qr_si        (qr_si),
+    .qr_sq        (qr_sq),
+    .qr_rho       (qr_rho),
+    .qr_saturated (qr_saturated),
+    .recip_start  (recip_start),
+    .recip_value  (recip_value),
+    .recip_valid  (recip_valid),
+    .recip_inv    (recip_inv),
+    .recip_shift  (recip_shift),
+    .recip_zero   (recip_zero),
+    .norm_clear   (norm_clear),
+    .norm_en_a    (norm_en_a),
+    .norm_word_a  (norm_word_a),
+    .norm_en_b    (norm_en_b),
+    .norm_word_b  (norm_word_b),
+    .norm_alpha   (norm_alpha),
+    .norm_beta    (norm_beta),
+    .form_start   (form_start),
+    .form_gamma_i (form_gamma_i),
+    .form_gamma_q (form_gamma_q),
+    .form_valid   (form_valid),
+    .form_skip    (form_skip),
+    .form_c       (form_c),
+    .form_ui      (form_ui),
+    .form_uq      (form_uq),
+    .busy         (busy)
+  );
+
+  logic recip_pending;
+
+  recip_watch u_watch (
+    .clk         (clk),
+    .clear       (clear),
+    .busy        (busy),
+    .qr_start    (qr_start),
+    .recip_start (recip_start),
+    .recip_valid (recip_valid),
+    .pending     (recip_pending)
+  );
+
+  assign outputs = 256'({qr_valid, qr_identity, qr_c, qr_si, qr_sq, qr_rho, qr_saturated,
+                         recip_pending && recip_valid,
+                         (recip_pending && recip_valid) ? {recip_inv, recip_shift, recip_zero} : 23'd0,
+                         norm_alpha, norm_beta, form_valid, form_skip, form_c, form_ui, form_uq, busy});
+
+endmodule
+
+// A reciprocal is pending from the cycle after the cell takes its start
+// (idle, no QR start beside it, no clear) until its recip_valid.
+module recip_watch (
+  input  logic clk,
+  input  logic clear,
+  input  logic busy,
+  input  logic qr_start,
+  input  logic recip_start,
+  input  logic recip_valid,
+  output logic pending
+);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pending <= 1'b0;
+    end else if (recip_start && !qr_start && !busy) begin
+      pending <= 1'b1;
+    end else if (recip_valid) begin
+      pending <= 1'b0;
+    end
+  end
+
+endmodule
+
 // Row scheduler, lane control and diagonal cell, wired as in alder_lane.
 // The decoder, row store, rotator, FIFOs and ports are left out, and their
-// outputs are free inputs.
+// outputs are free inputs. bad carries the rule that RULE picks.
 module lane_core #(
-  parameter int MULTIPLIERS = 4
+  parameter int MULTIPLIERS = 4,
+  parameter int RULE        = 0
 ) (
   input  logic                     clk,
   input  logic                     flush,
@@ -224,7 +352,8 @@ module lane_core #(
   output logic                     control_done,
   output logic                     control_skip,
   output logic                     control_saturated,
-  output logic                     control_zero_diagonal
+  output logic                     control_zero_diagonal,
+  output logic                     bad
 );
 
   logic               diag_busy;
@@ -477,14 +606,37 @@ module lane_core #(
     .busy         (diag_busy)
   );
 
+  // Rule 0: the control reads the reciprocal outputs only in FREEZE while it
+  // waits (freeze_store), and bad rises if the cell has no reciprocal
+  // pending then. Rule 1: norm words reach the cell only while it is idle
+  // and starts nothing (its norm_idle assertion).
+  logic recip_pending;
+  logic recip_bad;
+  logic norm_bad;
+
+  recip_watch u_watch (
+    .clk         (clk),
+    .clear       (flush),
+    .busy        (diag_busy),
+    .qr_start    (qr_start),
+    .recip_start (recip_start),
+    .recip_valid (recip_valid),
+    .pending     (recip_pending)
+  );
+
+  assign recip_bad = (u_control.state == 4'd1) && u_control.waiting && !recip_pending;
+  assign norm_bad = (norm_en_a || norm_en_b) && (diag_busy || qr_start || form_start);
+  assign bad = (RULE == 0) ? recip_bad : norm_bad;
+
 endmodule
 
-// Formatter under two rules of the sequencer and the reset pipeline, with R
-// the selection reset (!reset_n, clear or select_clear). A selection starts
-// only outside the first cycle after R, and an R that begins during a
-// selection lasts at least two cycles. leading_column is read only with
-// leading_ready, so it is compared only then. Once an input breaks a rule,
-// every output reads 0 from that cycle on.
+// Formatter under four rules of the sequencer and the reset pipeline, with
+// R the selection reset (!reset_n, clear or select_clear). A selection
+// starts only outside the first cycle after R, an R that begins during a
+// selection lasts at least two cycles, a selection starts only after the
+// last one ended, and at most 16 start between two R. leading_column is
+// read only with leading_ready, so it is compared only then. Once an input
+// breaks a rule, every output reads 0 from that cycle on, and legal falls.
 module formatter_rules (
   input  logic        clk,
   input  logic        rst_n,
@@ -505,7 +657,8 @@ module formatter_rules (
   input  logic        end_aborted,
   input  logic [4:0]  error_flags,
   input  logic        out_ready,
-  output logic [63:0] outputs
+  output logic [63:0] outputs,
+  output logic        legal
 );
 
   logic        result_ready;
@@ -567,6 +720,7 @@ module formatter_rules (
     .legal           (legal_now)
   );
 
+  assign legal = legal_now;
   assign outputs = legal_now ? 64'({result_ready, words_received, norms_received, norms_sent, leading_ready,
                                     leading_ready ? leading_column : 4'd0, end_accepted, east_idle,
                                     out_valid, out_data, out_type})
@@ -574,7 +728,7 @@ module formatter_rules (
 
 endmodule
 
-// The two rules of formatter_rules; legal stays low once a rule is broken.
+// The rules of formatter_rules; legal stays low once a rule is broken.
 module selection_rules (
   input  logic clk,
   input  logic reset_n,
@@ -586,17 +740,22 @@ module selection_rules (
   output logic legal
 );
 
-  logic reset_before = 1'b0;
-  logic selecting = 1'b0;
-  logic short_risk = 1'b0;
-  logic legal_before = 1'b1;
-  logic start_ok;
-  logic length_ok;
+  logic       reset_before = 1'b0;
+  logic       selecting = 1'b0;
+  logic       short_risk = 1'b0;
+  logic       legal_before = 1'b1;
+  logic [4:0] started = '0;
+  logic       start_ok;
+  logic       length_ok;
+  logic       count_ok;
+  logic       single_ok;
 
   assign selection_reset = !reset_n || clear || select_clear;
   assign start_ok = !select_leading || selection_reset || !reset_before;
   assign length_ok = !short_risk || selection_reset;
-  assign legal = legal_before && start_ok && length_ok;
+  assign count_ok = !select_leading || selection_reset || (started < 5'd16);
+  assign single_ok = !select_leading || selection_reset || !selecting;
+  assign legal = legal_before && start_ok && length_ok && count_ok && single_ok;
 
   always_ff @(posedge clk) begin
     reset_before <= selection_reset;
@@ -607,13 +766,19 @@ module selection_rules (
     end else if (select_leading) begin
       selecting <= 1'b1;
     end
+    if (selection_reset) begin
+      started <= '0;
+    end else if (select_leading) begin
+      started <= started + 5'd1;
+    end
   end
 
 endmodule
 
 // The sequencer keeps the rules of selection_rules, given a reset_n that is
 // low for at least two cycles at a time (rst_n is low for at least 16, and
-// the reset pipeline only delays it). bad rises if a rule is broken.
+// the reset pipeline only delays it) and the rule of leading_rules on
+// run_leading. bad rises if a rule is broken.
 module sequencer_rules #(
   parameter bit RESET_RULE = 1'b1
 ) (
@@ -742,6 +907,21 @@ module sequencer_rules #(
     reset_legal_before <= reset_legal;
   end
 
+  // run_leading rule, from the register file (leading_rules)
+  logic [4:0] leading_before = '0;
+  logic       idle_before = 1'b1;
+  logic       leading_legal_before = 1'b1;
+  logic       leading_legal;
+
+  assign leading_legal = leading_legal_before && (run_leading <= 5'd16)
+                      && (run_leading == leading_before || idle_before || !reset_n_before);
+
+  always_ff @(posedge clk) begin
+    leading_before <= run_leading;
+    idle_before <= (phase == 3'd0);
+    leading_legal_before <= leading_legal;
+  end
+
   logic selection_reset;
   logic rules_kept;
 
@@ -756,6 +936,87 @@ module sequencer_rules #(
     .legal           (rules_kept)
   );
 
-  assign bad = reset_legal && !rules_kept;
+  assign bad = reset_legal && leading_legal && !rules_kept;
+
+endmodule
+
+// The register file keeps run_leading at 16 or below and changes it only
+// after a cycle in which phase was IDLE or reset_n was low. bad rises if
+// it does otherwise.
+module leading_rules (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reset_n,
+  input  logic        ports_open,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic [2:0]  phase,
+  input  logic        done_set,
+  input  logic        noise_admitted,
+  input  logic        calibration_admitted,
+  input  logic [2:0]  skipped_pairs,
+  input  logic        sweep_finished,
+  input  logic        saturation_set,
+  input  logic        zero_diagonal_set,
+  input  logic        malformed_set,
+  input  logic        noise_in_cal_set,
+  output logic        bad
+);
+
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        start_run;
+  logic        abort_run;
+  logic [3:0]  run_sweeps;
+  logic [4:0]  run_leading;
+  logic [3:0]  run_noise_shift;
+  logic [3:0]  run_cal_shift;
+  logic        calibration_full;
+  logic [4:0]  error_flags;
+
+  alder_cce_regfile u_regfile (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .reset_n              (reset_n),
+    .ports_open           (ports_open),
+    .reg_req              (reg_req),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .phase                (phase),
+    .done_set             (done_set),
+    .start_run            (start_run),
+    .abort_run            (abort_run),
+    .run_sweeps           (run_sweeps),
+    .run_leading          (run_leading),
+    .run_noise_shift      (run_noise_shift),
+    .run_cal_shift        (run_cal_shift),
+    .noise_admitted       (noise_admitted),
+    .calibration_admitted (calibration_admitted),
+    .skipped_pairs        (skipped_pairs),
+    .sweep_finished       (sweep_finished),
+    .calibration_full     (calibration_full),
+    .saturation_set       (saturation_set),
+    .zero_diagonal_set    (zero_diagonal_set),
+    .malformed_set        (malformed_set),
+    .noise_in_cal_set     (noise_in_cal_set),
+    .error_flags          (error_flags)
+  );
+
+  logic [4:0] leading_before = '0;
+  logic       idle_before = 1'b1;
+  logic       reset_n_before = 1'b1;
+
+  always_ff @(posedge clk) begin
+    leading_before <= run_leading;
+    idle_before <= (phase == 3'd0);
+    reset_n_before <= reset_n;
+  end
+
+  assign bad = (run_leading > 5'd16) || (run_leading != leading_before && !idle_before && reset_n_before);
 
 endmodule
