@@ -234,9 +234,10 @@ pictures:
 # project's own checks of the assembly
 SIGNOFF := build/signoff
 
-# The lane's run goes while the top is built, and the top's run reads the
-# lane's verdict. A verdict other than PASS or OPEN fails the target only
-# once the project's own checks have run too. Both runs write their figures
+# The lane's run goes while the top is built, and the top's run, started
+# after it by the signoff target, reads the lane's verdict. A verdict other
+# than PASS or OPEN fails the target only once the project's own checks
+# have run too. Both runs write their figures
 # to runs/signoff.csv, which later runs compare with.
 signoff-lane: final-lane abstract-lane
 	mkdir -p $(SIGNOFF)
@@ -244,7 +245,7 @@ signoff-lane: final-lane abstract-lane
 	  > $(SIGNOFF)/alder_lane.log 2>&1; echo $$? > $(SIGNOFF)/alder_lane.status
 	tail -n 1 $(SIGNOFF)/alder_lane.log
 
-signoff-top: handoff signoff-lane
+signoff-top: handoff
 	signoff run signoff/alder_cce.toml -j $(TOP_THREADS) --record --out $(SIGNOFF)/alder_cce \
 	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status
 	tail -n 1 $(SIGNOFF)/alder_cce.log

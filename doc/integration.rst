@@ -130,7 +130,7 @@ Figure                                           Value
 ================================================ ==================
 Cells at first synthesis, one mapping script     56,678
 Cells at freeze, diagonal cell kept hierarchical 44,522
-Cells now, diagonal cell flattened (record 13)   39,020
+Cells now, diagonal cell flattened (record 15)   39,128
 Core height, 201 rows of 2.72 um                 546.72 um
 Core width, fixed at freeze                      1,410.36 um
 Utilization of the current netlist               46.9%
@@ -278,7 +278,7 @@ clock tree      ``cts.odb``             tree, port-register adjustment, SDC read
 global route    ``groute.odb``          global route, repair on routed wires with margins, antenna repair
 detailed route  ``route.odb``           detailed route, antenna repair in rounds, fill, extraction at each corner
 ECO             ``eco.odb``             extraction, slew, capacitance, setup and hold repair, local legalization, route of the touched nets, antenna rounds, fill
-final           ``final.odb``           from ``eco.odb`` (lane) or ``route.odb`` (top): DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
+final           ``final.odb``           from ``route.odb`` (or ``eco.odb`` with ``*_FINAL_SOURCE=eco``): DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
 =============== ======================= ==============================================================
 
 The lane is synthesized in two parts, joined into one netlist by
@@ -375,7 +375,10 @@ upsized flops in the row store (DPL-0036), and the fallback that freed every
 cell led to a detailed route of 1,218 nets that had not converged after 3.5
 hours. The detailed router can refuse wires kept from the routed database
 (DRT-1010), and the stage then routes every signal net again, which takes
-about 40 minutes in the lane. The top's final database is its routed one,
+about 40 minutes in the lane. In record 15 that reroute left the lane's
+setup at -0.248 ns, against +0.056 ns before the stage, and the stage's
+guard stopped it, so the lane's final database is its routed one too. The
+top's final database is its routed one,
 since its ECO stage stopped on congestion in the incremental global route
 (GRT-0232, record 13) and, with congestion allowed, on the congested guides
 of its first antenna round (DRT-0352, record 15).
@@ -471,22 +474,21 @@ exactly only at one thread count.
 6.3 Clock insertion and flat timing
 -----------------------------------
 
-The clock insertion of run record 13, read flat on the sign-off outputs
-(``flow/run_flat.sh insertion``), is listed below in ns, worst of each group.
-The top's own figures and the banks' rest on the SRAM's typical-only model
-and are estimates.
+The clock insertion of run record 15, read flat on the sign-off outputs of
+the closing ``make signoff`` (``flow/run_flat.sh insertion``), is listed
+below in ns, worst of each group. The top's own figures and the banks'
+rest on the SRAM's typical-only model and are estimates.
 
 =============================== ========= ========= =========
 Clock pins                      ss        tt        ff
 =============================== ========= ========= =========
-``u_lane0/clk`` to ``u_lane3``  1.36-2.15 0.78-1.22 0.53-0.81
-SRAM ``clk0`` and ``clk1``      4.56      2.58      1.71
-Top flip-flops                  4.48      2.54      1.70
-Lane 0 flip-flops               5.06      2.76      1.81
-Lane 3 flip-flops               5.85      3.21      2.09
+``u_lane0/clk`` to ``u_lane3``  1.33-2.10 0.76-1.19 0.51-0.78
+SRAM ``clk0`` and ``clk1``      4.56      2.60      1.72
+Top flip-flops                  4.81      2.75      1.81
+Lane 0 flip-flops               4.80      2.62      1.72
+Lane 3 flip-flops               5.55      3.04      1.99
 =============================== ========= ========= =========
 
 Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
-shift at every corner. In func, setup read +0.171 ns at ss (the lane's own
-path) and hold +0.005 ns at ff and tt (the top's bank write data into the
-SRAM's ``din0``).
+shift at every corner. In func, setup read +0.056 ns at ss (the lane's own
+path) and hold +0.047 ns at ff and +0.055 ns at tt.

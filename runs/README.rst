@@ -41,6 +41,10 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 13c    alder_cce    detailed route  -0.195     -4.884     +0.005 0        n/r   not kept               13_closure
 13d    alder_cce    sign-off        +1.189     0          +0.005 0        0     284,720 own cells      13_closure
 14     alder_cce    mutant check    --         --         --     --       --    --                     14_mutants
+15a    alder_lane   global route    -0.117     -0.265     +0.075 0        n/r   not kept               15_closing
+15b    alder_lane   sign-off        +0.056     0          +0.063 0        0     399,572 (52%)          15_closing
+15c    alder_cce    detailed route  -0.417     -5.289     +0.047 0        n/r   not kept               15_closing
+15d    alder_cce    sign-off        +0.750     0          +0.047 0        0     297,107 own cells      15_closing
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -53,3 +57,8 @@ read -0.0104 ns there. In run 12 the lane is the routed lane without its
 ECO stage.
 Run 13c is the flow's own extraction with the kit's rule sets. Run 13d's
 hold is read at tt and ff; it rests on the SRAM's typical-only model.
+Run 15c is the flow's own extraction with the kit's rule sets; its worst
+path starts at the ``scan_enable`` port, which the flow's SDC leaves free
+and sign-off holds at 0 in func. Run 15d's setup and hold rest on the
+SRAM's typical-only model. Runs 15b and 15d come from one ``make signoff``
+from an empty ``build/``.
