@@ -386,8 +386,11 @@ of its first antenna round (DRT-0352, record 15).
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read
 without its driving cell, which the model would count into every arc. The
-abstract LEF gives every input an antenna gate area of 0.06 um2, as the
-SRAM's run-time LEF does.
+abstract LEF gives every input that reaches a gate inside the lane an
+antenna gate area of 0.06 um2, as the SRAM's run-time LEF does, below the
+smallest cell input of the library (0.126 um2). The one input that reaches
+no gate, the reserved ``cmd_arg[3]``, gets none: it has no gate oxide that a
+wire of the top could charge.
 
 5.3 Floorplan check
 -------------------

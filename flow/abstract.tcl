@@ -60,23 +60,55 @@ if {$source eq "place"} {
 # -----------------------------------------------------------------------------
 # Abstract LEF
 # -----------------------------------------------------------------------------
-# OpenROAD's abstract has no antenna figures, so every input gets a gate area
-# and the top repairs its nets into the block. Each session writes the same LEF.
+# OpenROAD's abstract has no antenna figures, so every input that reaches a
+# gate inside the block gets a gate area of 0.06 um2, below that of any
+# cell input of the kit, and the top repairs its nets into the block. An
+# input that reaches no gate (a reserved input the block does not read) has
+# no gate oxide that the top's wire could charge and gets none: with 0.06
+# the top's route stage put 36 diodes on the wire into the lane's reserved
+# cmd_arg[3] and still left it over the ratio, with the diodes over the slew
+# limit (run record 15). Each session writes the same LEF.
+set gated {}
+set ungated {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set gate 0
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"
+          && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        set gate 1
+        break
+      }
+    }
+  }
+  if {$gate} {
+    dict set gated [$bterm getName] 1
+  } else {
+    lappend ungated [$bterm getName]
+  }
+}
 set plain [file join $::env(ABSTRACT_DIR) $::env(DESIGN_NAME)_plain.lef]
 write_abstract_lef -bloat_occupied_layers $plain
 set source [open $plain]
 set lef [open [file join $::env(ABSTRACT_DIR) $::env(DESIGN_NAME).lef] w]
 set inputs 0
+set pin ""
 while {[gets $source line] >= 0} {
   puts $lef $line
-  if {[regexp {^(\s*)DIRECTION INPUT ;} $line -> indent]} {
+  regexp {^\s*PIN\s+(\S+)} $line -> pin
+  if {[regexp {^(\s*)DIRECTION INPUT ;} $line -> indent] && [dict exists $gated $pin]} {
     puts $lef "${indent}ANTENNAGATEAREA 0.06 ;"
     incr inputs
   }
 }
 close $source
 close $lef
-if {$inputs == 0} {
-  error "no input pins in $plain"
+if {$inputs == 0 || $inputs != [dict size $gated]} {
+  error "antenna gate area on $inputs inputs of $plain, [dict size $gated] reach a gate"
 }
+puts "abstract: inputs that reach no gate, without a gate area: [lsort $ungated]"
 puts "abstract: antenna gate area on $inputs inputs"

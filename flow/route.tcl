@@ -22,6 +22,8 @@ proc timing_figures {report} {
     lappend lines [format "hold %s: WNS %.3f ns, TNS %.3f ns" $scene \
       [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
   }
+  lappend lines [format "electrical: %d slew and %d capacitance misses, worst slew slack %.3f ns" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
   set file [open $report a]
   foreach line $lines {
     puts $file $line
@@ -167,6 +169,32 @@ if {$step eq "global"} {
   # A margin on the ratio, so that detailed routing's own detours pass too.
   # A level's settings may add options (GROUTE_ANTENNA_OPTIONS).
   repair_antennas $diode -iterations 5 -ratio_margin 30 {*}[env_list GROUTE_ANTENNA_OPTIONS]
+  check_placement
+  global_connect
+
+  # ---------------------------------------------------------------------------
+  # Repair after the antenna repair
+  # ---------------------------------------------------------------------------
+  # The diodes and reroutes of the antenna repair slow the nets they touch.
+  # In run record 15 the lane's two slew misses at sign-off read 1.65 ns
+  # against 1.5 here already, on a mux4_2 whose 550 um net carried 11
+  # diodes, so design repair runs again, and the antenna repair once more
+  # for the nets that it splits. The placement estimate first clears the
+  # nets that the antenna repair left pending, which repair_design would
+  # stop on (EST-0104). This repair takes no wire length: with the lane's
+  # 400 um it buffered 142 nets again and left setup at -0.550 ns, from
+  # +0.019 ns before the antenna repair.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  global_route -start_incremental
+  detailed_placement
+  tee -file $usage -append [list global_route -end_incremental -verbose]
+  estimate_parasitics -global_routing
+  timing_figures [stage_file groute_after_antennas.rpt]
+  repair_antennas $diode -iterations 2 -ratio_margin 30 {*}[env_list GROUTE_ANTENNA_OPTIONS]
   check_placement
   global_connect
   check_antennas -report_file [stage_file groute_antennas.rpt]

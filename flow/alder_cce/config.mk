@@ -17,7 +17,7 @@ export LEVEL_DIR   = $(PROJECT)/build/alder_cce
 # Macros
 # -----------------------------------------------------------------------------
 # Run-time copies: the SRAM's Liberty without its 0.04 ns pin limit, and LEFs
-# with antenna gate areas on every input.
+# with antenna gate areas on every input that reaches a gate.
 # The lane's views come from its clocked database (the Makefile's
 # LANE_VIEW_STAGE), and its layout from the routed one.
 LANE_VIEWS_DIR ?= $(LANE)/views_cts

@@ -66,6 +66,14 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
+# The slew misses of run record 15 sat on a mux4_2 driving 552 um to one
+# gate and a buf_2 driving 513 um, at 1.74 and 1.54 ns against 1.5 at ss.
+# Scaled to the 20% margin of the global-route repair, such gates reach
+# about 380 um, so repair at global route cuts nets at 400 um. In a trial
+# from the same clocked database this buffered 400 nets and left setup at
+# -0.032 ns at global route, against -0.117 ns without it.
+export GROUTE_REPAIR_OPTIONS = -max_wire_length 400
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
