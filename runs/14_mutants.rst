@@ -247,3 +247,198 @@ function behind one register, which is read from ``alder_diag_mult.sv``.
 The top's control figure stays on its bar, and a change that draws one
 more control survivor would fail it. The survivors of the draw over all
 modules were not examined.
+
+6 Third round, survivor 95
+==========================
+
+The specification leaves the host no way to place a noise or calibration
+packet in a lane while a lane command waits or runs. The first complete
+calibration vector is held in the input stage until every earlier noise
+vector has left the triangle and the reciprocals are formed, a noise
+vector that completes in CALIBRATE is dropped, and after the 240th
+calibration vector ``in_ready`` stays low until the next run (Alder-CCE
+interface, sections 3.1 and 3.2). FREEZE and IDENT are the only commands
+before SWEEP, and SWEEP and OUTPUT admit no vector. The input stage holds
+one vector, so while the calibration vector waits no other enters. No
+bench run was written, and the round took the proof route.
+
+The proof is split at the scheduler's input. ``start_ready`` compares the
+scheduler and its mutant under the rule that no noise or calibration word
+waits at the scheduler while ``hold`` is high, and proved them equivalent
+in 11 to 12 s. ``hold_packets`` proves that the ring interface, decoder,
+scheduler and lane control keep that rule, given the ring's rules at the
+lane's ports (Tests, section 4.5). These are that at most 16 words are
+held, that no noise or calibration word arrives from a command's
+``cmd_valid`` until its ``sts_done``, and that a command arrives one at a
+time and only after every noise or calibration word that arrived has been
+taken. It states its own invariant and proved in 2 to 3 s. Without the
+invariant, property directed reachability proved it in about 500 s.
+
+The ring's rules at each lane's ports have no proof, so 95 stays open. The
+sequencer sends FREEZE when the input stage's count of vectors in the
+triangle is 0, and a proof has to show that a count of 0 leaves no noise,
+calibration or retire word and no part-processed vector anywhere in the
+ring. That needs a count of the vectors held in each lane, kept through
+the lane's FIFO, scheduler, rotator and own FIFO. A unit of the ring
+interface, decoder, scheduler, control and rotator, with a port watch of
+those counts, was tried once. ``dprove`` stayed undecided after 600 s, and
+``bmc3`` reached 14 frames in 300 s. The unit was not kept.
+
+::
+
+    python3 tests/mutants/prove.py start_ready hold_packets
+    PASS start_ready          PROVED       12.4 s  rtl/alder_lane_scheduler.sv:122: equivalent (88 latches, 6657 AND nodes)
+    PASS hold_packets         PROVED        2.4 s  rtl/alder_lane_ring.sv: property holds (269 latches, 4333 AND nodes)
+
+Each proof was seen to fail. With the rule dropped from the unit,
+``start_ready`` found the mutant's difference in frame 0. A calibration
+packet started while the rotator is not ready also differed in frame 0,
+and ``hold_packets`` found a counterexample in frame 2 when factor words
+reach the scheduler as packets.
+
+::
+
+    PASS start_ready_unruled  DIFFERS       0.8 s  rtl/alder_lane_scheduler.sv:122: counterexample in frame 0 (86 latches, 5352 AND nodes)
+    PASS start_ready_scale    DIFFERS       0.9 s  rtl/alder_lane_scheduler.sv:124: counterexample in frame 0 (88 latches, 6657 AND nodes)
+    PASS hold_packets_factor  DIFFERS       1.9 s  rtl/alder_lane_ring.sv:94: counterexample in frame 2 (269 latches, 4333 AND nodes)
+
+====== ================================ ==================================== ============================================
+Number Place                            Second round                         Third round
+====== ================================ ==================================== ============================================
+95     ``alder_lane_scheduler.sv:122``  open, no difference in 42            open, ``start_ready`` and ``hold_packets``
+                                        side-by-side runs                    proved, the ring's rules at the lanes' ports
+                                                                             unproved
+====== ================================ ==================================== ============================================
+
+That the two proofs compose into the lane is read from the RTL, as for the
+other survivors. No side-by-side runs were made in this round, and the
+mutant scoring was not run again. Neither the bench nor the RTL changed, so the draw and the
+score stay as in section 4.
+
+7 Third round, survivor 96
+==========================
+
+Survivor 96 drops ``open_stage4`` from ``reset_hold``, so the idle count
+of the lanes' clock tail starts one cycle before the ports open. Take cycle
+0 as the last cycle in which the top's ``reset_n`` is low. If
+``lanes_active`` stays low in cycles 2 to 6, the mutant's lane clock enable
+falls in cycle 7 and the original's in cycle 8, and each lane of the
+original takes one more edge, on the values of cycle 8. That is the ninth
+edge after the one that first samples ``rst_n`` high. Then the enables
+agree again. The lane is idle then, and the side-by-side runs of the
+second round found no difference, so no bench run was written and the
+round took the proof route.
+
+The proof has three parts, with the units in ``tests/mutants/tail.sv``
+(Tests, section 4.6). ``tail_enable`` compares the original and the mutated
+reset pipeline and proves that their outputs agree in every cycle, and
+their lane clock enables in every cycle but cycle 7 of such a run, a tail
+cycle. ``tail_window`` proves that in a tail cycle the enables were high in
+each of the six cycles before. ``tail_settle`` takes one lane from a free
+state through a flush and six idle edges and proves that one more edge
+changes no register behind a clock gate but four that take a lane input at
+every edge, ``op_q``, ``arg_q``, ``cal_shift`` and ``in_word_q``, and that
+the lane is then idle. ``tail_step`` proves that from an idle state those
+four reach no other register and no output at the lane's next edge. The
+quiet window rule, that a lane sees no command, ring word, credit or clear
+in the cycles after a reset until ``lanes_active`` rises, is proved on the
+top by ``tail_inputs``, given that no lane sends a ring word or a credit
+in the window. ``tail_quiet`` proves that of the lane under the rule. Each
+assumes the other in earlier cycles only, and both are also proved with
+96's change in place.
+
+Together they give the equivalence. Outside the reset pipeline the two
+designs have the same logic, and the pipeline's outputs agree but for the
+lanes' enables in a tail cycle, which reach only the lanes. Until a tail
+cycle the two designs therefore hold the same state. Before it, each lane
+has taken its flush edges and six idle edges under the quiet window rule,
+as ``lane_settle`` drives it. The original's lanes then take their extra
+edge, after which the two designs' lanes differ at most in the four
+captures. All lane outputs are registers outside these four, so they
+agree, and so does the rest of the top. The enables agree again from cycle
+8 on, so the next edge of a lane, whenever it comes, is taken in both
+designs, and after it the lanes hold the same state. Until then neither
+design changes a register behind a lane's gates. A later reset starts the
+argument again from equal states. The four lanes are one module with a
+tied ``lane_id``, which the lane proofs leave free and fixed, so they cover
+each lane.
+
+A first formulation compared two lanes and the reset pipeline from a free
+state through a reset of 16 cycles and the tail. ``bmc3`` reached 17 of
+the 28 frames it needed in 1,000 s, and the formulation was dropped for
+the split above. The lane proofs rebuild the unit's registers around its
+logic, so that a gated clock is an enable and two copies can share their
+state.
+
+::
+
+    python3 tests/mutants/prove.py tail_enable tail_window tail_settle tail_step tail_quiet tail_quiet_mutant tail_inputs tail_inputs_mutant
+    PASS tail_enable          PROVED        0.3 s  rtl/alder_cce_reset.sv:40: equivalent (35 latches, 237 AND nodes)
+    PASS tail_window          PROVED        0.2 s  rtl/alder_cce_reset.sv: property holds (20 latches, 115 AND nodes)
+    PASS tail_settle          PROVED      139.0 s  rtl/alder_lane.sv: holds in all 14 frames (9252 latches, 130084 AND nodes)
+    PASS tail_step            PROVED      130.9 s  rtl/alder_lane.sv: equivalent (0 latches, 83769 AND nodes)
+    PASS tail_quiet           PROVED      267.5 s  rtl/alder_lane.sv: property holds (4573 latches, 106149 AND nodes)
+    PASS tail_quiet_mutant    PROVED      307.4 s  rtl/alder_lane.sv: property holds (4572 latches, 106145 AND nodes)
+    PASS tail_inputs          PROVED       18.8 s  rtl/alder_cce.sv: property holds (1138 latches, 13364 AND nodes)
+    PASS tail_inputs_mutant   PROVED       18.3 s  rtl/alder_cce.sv: property holds (1138 latches, 13364 AND nodes)
+    8 passed, 0 failed
+
+Each method was seen to fail on a change (``--observable``). A tail of
+three cycles made ``tail_enable`` differ in frame 8, and a tail of two
+cycles broke ``tail_window`` in frame 8. With the quiet window rule
+dropped, ``tail_settle`` found a changed register in frame 8 and
+``tail_quiet`` a ring word in frame 22. ``tail_step`` found a difference
+when a ring word may wait in the lane's input register, and
+``tail_inputs`` a clear in the window when ``lanes_active`` rises a cycle
+after START.
+
+::
+
+    PASS tail_enable_short    DIFFERS       0.2 s  rtl/alder_cce_reset.sv:17: counterexample in frame 8 (35 latches, 236 AND nodes)
+    PASS tail_window_short    DIFFERS       0.2 s  rtl/alder_cce_reset.sv:17: counterexample in frame 8 (20 latches, 116 AND nodes)
+    PASS tail_settle_free     DIFFERS     112.8 s  rtl/alder_lane.sv: counterexample in frame 8 (9252 latches, 130049 AND nodes)
+    PASS tail_step_word       DIFFERS     129.4 s  rtl/alder_lane.sv: counterexample (0 latches, 83768 AND nodes)
+    PASS tail_quiet_free      DIFFERS     256.1 s  rtl/alder_lane.sv: counterexample in frame 22 (4573 latches, 106143 AND nodes)
+    PASS tail_inputs_late     DIFFERS      19.8 s  rtl/alder_cce_sequencer.sv:205: counterexample in frame 22 (1138 latches, 13363 AND nodes)
+    6 passed, 0 failed
+
+====== ================================ ==================================== ============================================
+Number Place                            Second round                         Third round
+====== ================================ ==================================== ============================================
+96     ``alder_cce_reset.sv:40``        open, no difference in 55            proved equivalent at the ports by eight
+                                        side-by-side runs                    proofs, but for the power-up case below
+====== ================================ ==================================== ============================================
+
+The mutant scoring was run once more, with
+``signoff run signoff/alder_cce.toml --only design,bench,mutants -j 2``
+into ``/var/cache/alder-build/mut/s7_96``, while other runs shared the
+machine. It drew the same mutants, and 96 is still a survivor
+there, since the score counts only bench kills. The proofs are recorded
+here and in Tests, section 4.6.
+
+::
+
+    PASS  bench        13 of 13 items passed, 114 s
+    PASS  mutants      2 of 2 items passed, 1500 s
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+    control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
+
+=============== ============== ================= ==========
+Run             All (bar 26)   Control (bar 14)  Time
+=============== ============== ================= ==========
+round 2, second 26 of 30       14 of 20          1,637 s
+round 3, 96     26 of 30       14 of 20          1,500 s
+=============== ============== ================= ==========
+
+The following were not checked. ``tail_enable``, ``tail_window`` and
+``tail_inputs`` start from zeros, as the proofs of section 3 do, and the
+lane proofs from a free state. At power-up the reset pipeline holds its
+power-up value until the first edge loads ``rst_n``. If that value opens
+the mutant's tail a cycle early, a lane can take one edge in one design and
+not in the other before it is flushed, and whether the lane's registers
+without reset then differ at a port was not examined. That the units
+compose into the top, with the enables reaching only the lanes and each
+lane wired as in ``lane_settle`` and ``lane_quiet``, is read from the RTL.
+The clock gate is modelled by its function, with the latch open while
+``clk`` is low, as in the bench's cell model, and the kit's model was not
+used.

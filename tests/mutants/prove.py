@@ -312,6 +312,197 @@ OBSERVABLE["leading_rules_uncapped"] = dict(
 )
 
 
+# Survivor 95. The scheduler is compared under the rule that no packet
+# waits while hold is high, and the lane keeps that rule under the ring's
+# rules at its ports (hold_watch in tests/mutants/hold.sv).
+SCHEDULER_HOLD = ["rtl/alder_lane_scheduler.sv", "tests/mutants/hold.sv"]
+LANE_HOLD = ["rtl/alder_lane_ring.sv", "rtl/alder_lane_fifo.sv", "rtl/alder_lane_decoder.sv",
+             "rtl/alder_lane_scheduler.sv", "rtl/alder_lane_control.sv", "tests/mutants/hold.sv"]
+
+PROOFS["start_ready"] = {
+    "place": "rtl/alder_lane_scheduler.sv:122",
+    "change": "!hold stuck at 1 in start_ready",
+    "file": "rtl/alder_lane_scheduler.sv",
+    "before": "assign start_ready = state == Idle && !hold && packet_valid && packet_first;",
+    "after": "assign start_ready = state == Idle && packet_valid && packet_first;",
+    "top": "scheduler_hold",
+    "files": SCHEDULER_HOLD,
+}
+PROOFS["hold_packets"] = {
+    "place": "rtl/alder_lane_ring.sv",
+    "change": "none: no noise or calibration word waits at the scheduler while hold is high (the rule of start_ready)",
+    "top": "lane_hold",
+    "files": LANE_HOLD,
+    "property": True,
+    "depth": 2,
+}
+
+OBSERVABLE["start_ready_unruled"] = dict(
+    PROOFS["start_ready"],
+    parameters={"RULE": 0},
+    change="survivor 95's change, with the rule of start_ready dropped",
+)
+OBSERVABLE["start_ready_scale"] = dict(
+    PROOFS["start_ready"],
+    place="rtl/alder_lane_scheduler.sv:124",
+    change="a calibration packet starts while the rotator is not ready",
+    before="assign start_calibration = start_ready && packet_calibration && rotator_ready;",
+    after="assign start_calibration = start_ready && packet_calibration;",
+)
+OBSERVABLE["hold_packets_factor"] = dict(
+    PROOFS["hold_packets"],
+    place="rtl/alder_lane_ring.sv:94",
+    change="factor words reach the scheduler as packets",
+    file="rtl/alder_lane_ring.sv",
+    before="assign packet_valid = head_present && head[8:7] == 2'b00;",
+    after="assign packet_valid = head_present && head[8] == 1'b0;",
+)
+
+
+# Survivor 96: the lanes' reset tail (tests/mutants/tail.sv). The reset
+# pipeline is compared outside the one cycle in which the two enables may
+# differ, the lane is shown to reach a state that the missing edge leaves
+# unchanged, and the top to keep the quiet window rule that the lane needs.
+TAIL = "tests/mutants/tail.sv"
+TAIL_BOXES = "tests/mutants/tail_boxes.sv"
+TAIL_CELLS = ["sky130_fd_sc_hd__sdlclkp_4", "sky130_fd_sc_hd__conb_1", "sky130_sram_2kbyte_1rw1r_32x512_8", "alder_lane"]
+TAIL_RESET = ["rtl/alder_cce_reset.sv", TAIL]
+TAIL_LANE = ["rtl/alder_lane.sv", "rtl/alder_lane_ring.sv", "rtl/alder_lane_fifo.sv", "rtl/alder_lane_decoder.sv",
+        "rtl/alder_lane_row_store.sv", "rtl/alder_clock_gate.sv", "rtl/alder_diag.sv", "rtl/alder_diag_mult.sv",
+        "rtl/alder_sqrt.sv", "rtl/alder_recip.sv", "rtl/alder_lane_rotator.sv", "rtl/alder_lane_multiplier.sv",
+        "rtl/alder_lane_gamma.sv", "rtl/alder_lane_ports.sv", "rtl/alder_lane_scheduler.sv",
+        "rtl/alder_lane_control.sv"]
+TAIL_TOP = ["rtl/alder_cce.sv", "rtl/alder_cce_reset.sv", "rtl/alder_cce_regfile.sv", "rtl/alder_cce_sequencer.sv",
+       "rtl/alder_cce_pair_table.sv", "rtl/alder_cce_input.sv", "rtl/alder_cce_ring_stage.sv",
+       "rtl/alder_cce_ring_buffer.sv", "rtl/alder_cce_wrap.sv", "rtl/alder_cce_formatter.sv",
+       "rtl/alder_cce_crossbar.sv", "rtl/alder_bank.sv", "rtl/alder_tie.sv"]
+
+# The lane registers that take an input at every edge, which the missing edge
+# may leave different, and the idle state in which no other register reads
+# them.
+TAIL_CAPTURES = ["u_decoder.op_q", "u_decoder.arg_q", "cal_shift", "u_ring.in_word_q"]
+TAIL_IDLE = [
+    "Q(u_decoder.valid_q) == 1'b0",
+    "Q(u_ring.in_valid_q) == 1'b0",
+    "Q(command_pending) == 1'b0",
+    "Q(u_control.state) == 4'd0",
+    "Q(u_scheduler.state) == 3'd0",
+    "Q(u_ring.u_input_fifo.count) == 5'd0",
+]
+
+RESET_HOLD = {
+    "place": "rtl/alder_cce_reset.sv:40",
+    "file": "rtl/alder_cce_reset.sv",
+    "before": "assign reset_hold = ~(reset_stage1 & reset_stage2 & open_stage3 & open_stage4);",
+    "after": "assign reset_hold = ~(reset_stage1 & reset_stage2 & open_stage3 & 1'b1);",
+}
+
+PROOFS["tail_enable"] = dict(
+    RESET_HOLD,
+    change="open_stage4 stuck at 1 in reset_hold, enables compared outside tail cycles",
+    top="reset_tail",
+    files=TAIL_RESET,
+)
+PROOFS["tail_window"] = {
+    "place": "rtl/alder_cce_reset.sv",
+    "change": "none: the lanes' clocks run in the six cycles before a tail cycle",
+    "top": "reset_window",
+    "files": TAIL_RESET,
+    "property": True,
+}
+PROOFS["tail_settle"] = {
+    "method": "settle",
+    "place": "rtl/alder_lane.sv",
+    "change": "none: after a flush and six idle edges, one more changes only the input captures",
+    "top": "lane_settle",
+    "parameters": {"FLUSH": 4},
+    "files": TAIL_LANE + [TAIL],
+    "cells": TAIL_CELLS[:1],
+}
+PROOFS["tail_step"] = {
+    "method": "step",
+    "place": "rtl/alder_lane.sv",
+    "change": "none: in the idle state the input captures reach no other register",
+    "top": "alder_lane",
+    "files": TAIL_LANE,
+    "cells": TAIL_CELLS[:1],
+    "idle": TAIL_IDLE,
+}
+PROOFS["tail_quiet"] = {
+    "method": "watch",
+    "place": "rtl/alder_lane.sv",
+    "change": "none: the lane sends no ring word or credit in the quiet window (the rule of tail_inputs)",
+    "top": "lane_quiet",
+    "files": ["rtl/alder_cce_reset.sv"] + TAIL_LANE + [TAIL],
+    "cells": TAIL_CELLS[:1],
+    "property": True,
+}
+PROOFS["tail_inputs"] = {
+    "method": "boxes",
+    "place": "rtl/alder_cce.sv",
+    "change": "none: the top keeps the quiet window rule of tail_settle",
+    "top": "top_tail",
+    "files": TAIL_TOP + [TAIL],
+    "cells": TAIL_CELLS[1:],
+    "property": True,
+}
+
+# Both rules must hold in the mutant's top as well.
+PROOFS["tail_quiet_mutant"] = dict(
+    PROOFS["tail_quiet"],
+    change="survivor 96's change: the mutant's lane keeps the rule of tail_inputs",
+    file=RESET_HOLD["file"],
+    before=RESET_HOLD["before"],
+    after=RESET_HOLD["after"],
+)
+PROOFS["tail_inputs_mutant"] = dict(
+    PROOFS["tail_inputs"],
+    change="survivor 96's change: the mutant's top keeps the quiet window rule",
+    file=RESET_HOLD["file"],
+    before=RESET_HOLD["before"],
+    after=RESET_HOLD["after"],
+)
+
+OBSERVABLE["tail_enable_short"] = dict(
+    PROOFS["tail_enable"],
+    place="rtl/alder_cce_reset.sv:17",
+    change="a tail of three cycles, after every run as well",
+    before="localparam int TAIL_CYCLES = 4;",
+    after="localparam int TAIL_CYCLES = 3;",
+)
+OBSERVABLE["tail_window_short"] = dict(
+    PROOFS["tail_window"],
+    place="rtl/alder_cce_reset.sv:17",
+    change="a tail of two cycles",
+    file="rtl/alder_cce_reset.sv",
+    before="localparam int TAIL_CYCLES = 4;",
+    after="localparam int TAIL_CYCLES = 2;",
+)
+OBSERVABLE["tail_settle_free"] = dict(
+    PROOFS["tail_settle"],
+    parameters={"FLUSH": 4, "QUIET": 0},
+    change="none, with commands, ring words, credits and clears free in the tail",
+)
+OBSERVABLE["tail_step_word"] = dict(
+    PROOFS["tail_step"],
+    idle=[term for term in TAIL_IDLE if "in_valid_q" not in term],
+    change="none, with a ring word free to wait in the lane's input register",
+)
+OBSERVABLE["tail_quiet_free"] = dict(
+    PROOFS["tail_quiet"],
+    parameters={"QUIET": 0},
+    change="none, with commands, ring words, credits and clears free in the quiet window",
+)
+OBSERVABLE["tail_inputs_late"] = dict(
+    PROOFS["tail_inputs"],
+    place="rtl/alder_cce_sequencer.sv:205",
+    change="lanes_active rises a cycle after START",
+    file="rtl/alder_cce_sequencer.sv",
+    before="assign lanes_active = (state != S_IDLE) | start_run;",
+    after="assign lanes_active = (state != S_IDLE);",
+)
+
+
 def fail_setup(message):
     print(f"prove: {message}", file=sys.stderr)
     sys.exit(2)
@@ -567,6 +758,274 @@ def run_proof(name, proof, work_root, seconds):
     return "UNDECIDED", f"no verdict, see {work}/dprove.log ({size})", elapsed
 
 
+# Stage 1 of a tail proof: one copy, flattened, with the named blackbox
+# cells turned into ports named <instance>__<port>. With registers, every
+# flip-flop becomes an input <name>.q, an output <name>.d and its clock
+# output <name>.c, and the logic is mapped to gates once, before stage 2
+# copies it.
+def tail_script(side, proof, registers):
+    names = " ".join(f"{side}/{os.path.basename(path)}" for path in proof["files"])
+    parameters = " ".join(f"-G {key}={value}" for key, value in proof.get("parameters", {}).items())
+    script = (f"plugin -i slang\n"
+              f"read_verilog -sv -lib {side}/{os.path.basename(TAIL_BOXES)}\n")
+    for cell in TAIL_CELLS:
+        if cell not in proof["cells"]:
+            script += f"delete ={cell}\n"
+    script += (f"read_slang --top {proof['top']} {parameters} --ignore-assertions --ignore-timing --compat vcs {names}\n"
+               f"proc\n"
+               f"hierarchy -top {proof['top']}\n"
+               f"flatten\n"
+               f"opt_clean\n"
+               f"memory_map\n"
+               f"opt_clean\n")
+    for cell in proof["cells"]:
+        script += f"expose -evert -sep __ t:{cell}\n"
+    script += "delete =A:blackbox\n"
+    if not registers:
+        return script + "delete -port w:*__*\n"
+    return (script + "opt_clean -purge\n"
+            f"write_json {side}_registers.json\n"
+            "expose -evert-dff t:$dff\n"
+            "opt_clean\n"
+            "techmap\n"
+            "opt -fast\n"
+            "simplemap\n"
+            "aigmap\n"
+            "opt_clean\n"
+            f"rename {proof['top']} {side}\n"
+            f"write_json {side}.json\n")
+
+
+def tail_stage1(work, side, proof, registers):
+    shutil.copy(os.path.join(ROOT, TAIL_BOXES), os.path.join(work, side))
+    with open(os.path.join(work, f"{side}.ys"), "w") as handle:
+        handle.write(tail_script(side, proof, registers))
+    with open(os.path.join(work, f"{side}.log"), "w") as log:
+        built = subprocess.run(["yosys", "-q", f"{side}.ys"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    if built.returncode != 0:
+        raise RuntimeError(f"stage 1 failed, see {work}/{side}.log")
+
+
+# The flip-flops of a stage 1 copy: width, clock gate (None for clk) and
+# start value (None if free).
+def tail_registers(work, side, top):
+    with open(os.path.join(work, f"{side}.json")) as handle:
+        module = json.load(handle)["modules"][side]
+    with open(os.path.join(work, f"{side}_registers.json")) as handle:
+        wires = json.load(handle)["modules"][top]["netnames"]
+    ports = {name: (port["direction"], port["bits"]) for name, port in module["ports"].items()}
+    driver = {bits[0]: name for name, (direction, bits) in ports.items() if direction == "input"}
+
+    def gate_of(bit):
+        name = driver.get(bit)
+        if name == "clk":
+            return None
+        if name is None or not name.endswith("__GCLK"):
+            raise RuntimeError(f"clock bit {bit} comes from neither clk nor a clock gate")
+        return name[:-len("__GCLK")]
+
+    registers = {}
+    for name in sorted(port[:-2] for port in ports if port.endswith(".q")):
+        start = wires.get(name, {}).get("attributes", {}).get("init")
+        if isinstance(start, int):
+            start = format(start, "b")
+        if start is not None and set(start) - {"0", "1"}:
+            start = None
+        registers[name] = (len(ports[name + ".q"][1]), gate_of(ports[name + ".c"][1][0]), start)
+    gates = {name[:-len("__GCLK")]: gate_of(ports[name[:-len("__GCLK")] + "__CLK"][1][0])
+             for name in ports if name.endswith("__GCLK")}
+    return ports, registers, gates
+
+
+def escaped(name):
+    return f"\\{name} "
+
+
+# Stage 2 of a tail proof, around copies of the stage 1 module. Each copy's
+# registers are rebuilt here, and a register behind a clock gate takes its
+# input only in a cycle in which the gate's GATE or SCE is high, and that of
+# every gate before it: the gate's latch is open while clk is low, and GATE
+# and SCE come from registers and ports, which hold through the cycle.
+def tail_instance(side, module, ports, state_of):
+    lines = []
+    connections = ["    .clk(1'b0)"]
+    for name, (direction, bits) in ports.items():
+        if name == "clk" or name.endswith(".c"):
+            continue
+        if direction == "output":
+            lines.append(f"  wire [{len(bits) - 1}:0] {escaped(side + '_' + name)};")
+            connections.append(f"    .{escaped(name)}({escaped(side + '_' + name)})")
+        elif name.endswith(".q"):
+            connections.append(f"    .{escaped(name)}({state_of(name[:-2])})")
+        elif name.endswith("__GCLK"):
+            connections.append(f"    .{escaped(name)}(1'b0)")
+        else:
+            connections.append(f"    .{escaped(name)}({escaped('in_' + name)})")
+    lines.append(f"  {module} u_{side} (\n" + ",\n".join(connections) + "\n  );")
+    return lines
+
+
+def tail_enables(side, gates):
+    lines = []
+    for gate in sorted(gates, key=lambda name: name.count(".")):
+        own = f"({escaped(side + '_' + gate + '__GATE')} | {escaped(side + '_' + gate + '__SCE')})"
+        parent = gates[gate]
+        lines.append(f"  wire {escaped(side + '_enable_' + gate)} = "
+                     + (own if parent is None else f"{escaped(side + '_enable_' + parent)} & {own}") + ";")
+    return lines
+
+
+def tail_ports(ports, extra=()):
+    head = ["module pair (", "  input wire clk,"]
+    for name, (direction, bits) in ports.items():
+        if direction == "input" and name != "clk" and not name.endswith(".q") and not name.endswith("__GCLK"):
+            head.append(f"  input wire [{len(bits) - 1}:0] {escaped('in_' + name)},")
+    return head + list(extra) + ["  output wire trigger", ");"]
+
+
+def tail_capture(name):
+    return any(re.fullmatch(r"(u_lane\.)?" + re.escape(pattern), name) for pattern in TAIL_CAPTURES)
+
+
+# settle: one lane from a free state, its registers kept one cycle longer in
+# past_<name>. In the cycle check, every register behind a clock gate but
+# the input captures must equal its value of the cycle missing, where the
+# lane must be in the idle state, and its ring outputs must be 0 while
+# watch is high.
+def settle_source(proof, ports, registers, gates):
+    lines = tail_ports(ports)
+    for name, (width, gate, start) in registers.items():
+        lines.append(f"  reg [{width - 1}:0] {escaped('q_' + name)}" + (f" = {width}'b{start}" if start else "") + ";")
+    lines += tail_instance("gold", "gold", ports, lambda name: escaped("q_" + name))
+    lines += tail_enables("gold", gates)
+    compared = []
+    for name, (width, gate, start) in registers.items():
+        enable = "1'b1" if gate is None else escaped("gold_enable_" + gate)
+        lines.append(f"  always @(posedge clk) if ({enable}) {escaped('q_' + name)} <= {escaped('gold_' + name + '.d')};")
+        if gate is not None and not tail_capture(name):
+            compared.append(name)
+            lines.append(f"  reg [{width - 1}:0] {escaped('past_' + name)};")
+            lines.append(f"  always @(posedge clk) {escaped('past_' + name)} <= {escaped('q_' + name)};")
+    idle = " && ".join(re.sub(r"Q\(([^()]+)\)", lambda m: escaped("q_u_lane." + m.group(1)), term) for term in TAIL_IDLE)
+    changed = " | ".join(f"|({escaped('q_' + name)} ^ {escaped('past_' + name)})" for name in compared)
+    lines.append(f"  assign trigger = ({escaped('gold_check')} && ({changed}))")
+    lines.append(f"    | ({escaped('gold_missing')} && !({idle}))")
+    lines.append(f"    | ({escaped('gold_watch')} && {escaped('gold_ring_busy')});")
+    return "\n".join(lines + ["endmodule", ""])
+
+
+# watch: one copy, every register free at the start, and the unit's bad.
+def watch_source(proof, ports, registers, gates):
+    lines = tail_ports(ports)
+    for name, (width, gate, start) in registers.items():
+        lines.append(f"  reg [{width - 1}:0] {escaped('q_' + name)}" + (f" = {width}'b{start}" if start else "") + ";")
+    lines += tail_instance("gold", "gold", ports, lambda name: escaped("q_" + name))
+    lines += tail_enables("gold", gates)
+    for name, (width, gate, start) in registers.items():
+        enable = "1'b1" if gate is None else escaped("gold_enable_" + gate)
+        lines.append(f"  always @(posedge clk) if ({enable}) {escaped('q_' + name)} <= {escaped('gold_' + name + '.d')};")
+    lines.append(f"  assign trigger = {escaped('gold_bad')};")
+    return "\n".join(lines + ["endmodule", ""])
+
+
+# step: two copies of the lane that share every register but the input
+# captures, whose two values are free, in a state where the idle terms hold.
+# Each register's next value and every output must agree.
+def step_source(proof, ports, registers, gates):
+    extra = [f"  input wire [{width - 1}:0] {escaped(side + '_q_' + name)},"
+             for name, (width, gate, start) in registers.items() if tail_capture(name) for side in ("gold", "gate")]
+    extra += [f"  input wire [{width - 1}:0] {escaped('q_' + name)},"
+              for name, (width, gate, start) in registers.items() if not tail_capture(name)]
+    lines = tail_ports(ports, extra)
+    for side in ("gold", "gate"):
+        lines += tail_instance(side, "gold", ports,
+                               lambda name: escaped((side + "_q_" if tail_capture(name) else "q_") + name))
+    outputs = [name for name, (direction, bits) in ports.items() if direction == "output" and not name.endswith(".c")]
+    differ = " | ".join(f"|({escaped('gold_' + name)} ^ {escaped('gate_' + name)})" for name in outputs)
+    idle = " && ".join(re.sub(r"Q\(([^()]+)\)", lambda m: escaped("q_" + m.group(1)), term) for term in proof["idle"])
+    lines.append(f"  assign trigger = ({idle}) && ({differ});")
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def run_tail_proof(name, proof, work_root, seconds):
+    work = os.path.join(work_root, name)
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    start = time.time()
+    method = proof["method"]
+    try:
+        make_sources(work, proof)
+        if method == "boxes":
+            shutil.copy(os.path.join(ROOT, TAIL_BOXES), os.path.join(work, "gold"))
+            script = yosys_script(proof, tail_script("gold", proof, False) + f"hierarchy -top {proof['top']}\n")
+        else:
+            tail_stage1(work, "gold", proof, True)
+            ports, registers, gates = tail_registers(work, "gold", proof["top"])
+            source = {"settle": settle_source, "step": step_source, "watch": watch_source}[method]
+            with open(os.path.join(work, "pair.v"), "w") as handle:
+                handle.write(source(proof, ports, registers, gates))
+            script = ("read_json gold.json\n"
+                      "read_verilog -sv pair.v\n"
+                      "hierarchy -top pair\n"
+                      "proc\n"
+                      "flatten\n"
+                      "opt_clean\n"
+                      "setundef -undriven -anyseq\n"
+                      "techmap\n"
+                      "opt -fast\n"
+                      "simplemap\n"
+                      "dffunmap\n"
+                      "aigmap\n"
+                      "opt_clean\n"
+                      "setundef -zero\n"
+                      "tee -o miter.stat stat\n"
+                      "write_aiger -zinit miter.aig\n")
+    except (OSError, RuntimeError) as error:
+        return "ERROR", str(error), time.time() - start
+    with open(os.path.join(work, "miter.ys"), "w") as handle:
+        handle.write(script)
+    with open(os.path.join(work, "yosys.log"), "w") as log:
+        built = subprocess.run(["yosys", "-q", "miter.ys"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    if built.returncode != 0 or not os.path.isfile(os.path.join(work, "miter.aig")):
+        return "ERROR", f"miter build failed, see {work}/yosys.log", time.time() - start
+
+    # settle is a bounded check: its trigger can rise only up to cycle
+    # FLUSH + 8, so a bounded run of FLUSH + 10 frames covers every case.
+    # step is combinational.
+    frames = proof.get("parameters", {}).get("FLUSH", 0) + 10
+    engine = {"settle": f"bmc3 -F {frames} -T {seconds} -v", "step": "iprove -v",
+              "boxes": f"dprove -v -T {seconds}", "watch": f"dprove -v -T {seconds}"}[method]
+    command = ["prlimit", f"--cpu={seconds + 300}", "yosys-abc", "-c", f"read_aiger miter.aig; print_stats; {engine}"]
+    with open(os.path.join(work, "dprove.cmd"), "w") as handle:
+        handle.write(f"cd {work} && " + " ".join(f"'{part}'" if " " in part else part for part in command) + "\n")
+    try:
+        result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=seconds + 400)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output += "\nprove: time-out\n"
+    with open(os.path.join(work, "dprove.log"), "w") as handle:
+        handle.write(output)
+    elapsed = time.time() - start
+
+    stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", output)
+    size = f"{stats.group(3)} latches, {stats.group(4)} AND nodes" if stats else "size unread"
+    failed = re.search(r"Output \d+ of miter \S+ was asserted in frame (\d+)", output)
+    bounded = re.search(r"No output asserted in (\d+) frames", output)
+    if method == "settle" and bounded and int(bounded.group(1)) >= frames and not failed:
+        return "PROVED", f"holds in all {bounded.group(1)} frames ({size})", elapsed
+    if method == "step" and re.search(r"^UNSATISFIABLE", output, re.M):
+        return "PROVED", f"equivalent ({size})", elapsed
+    if method == "step" and re.search(r"^SATISFIABLE", output, re.M):
+        return "DIFFERS", f"counterexample ({size})", elapsed
+    if method in ("boxes", "watch") and re.search(r"^Networks are equivalent", output, re.M):
+        return "PROVED", f"property holds ({size})", elapsed
+    if failed:
+        return "DIFFERS", f"counterexample in frame {failed.group(1)} ({size})", elapsed
+    return "UNDECIDED", f"no verdict, see {work}/dprove.log ({size})", elapsed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Equivalence proofs of the surviving mutants")
     parser.add_argument("names", nargs="*", help="proofs to run (default: all)")
@@ -596,7 +1055,8 @@ def main():
     failed = 0
     for name in names:
         proof = table[name]
-        verdict, detail, elapsed = run_proof(name, proof, arguments.work, arguments.seconds)
+        runner = run_tail_proof if "method" in proof else run_proof
+        verdict, detail, elapsed = runner(name, proof, arguments.work, arguments.seconds)
         good = verdict == ("DIFFERS" if arguments.observable else "PROVED")
         passed += good
         failed += not good
