@@ -178,16 +178,21 @@ groute-top: cts-top
 route-top: groute-top
 	$(call route,alder_cce,detailed,$(TOP_SDC) $(TOP)/groute.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
+# The top's ECO stage repairs antennas only (flow/eco_antenna.tcl): the
+# design and timing repair of flow/eco.tcl stopped on congestion in the
+# incremental global route at the top (GRT-0232, run record 13), and with
+# congestion allowed the router refused kept wires (DRT-1010) and rerouted
+# the whole top (run record 15). In run record 16 the route stage's eighth
+# antenna round left one net over the ratio, and one more round here took it
+# under with 11 diodes. TOP_ECO_SCRIPT=flow/eco.tcl takes the full repair,
+# TOP_FINAL_SOURCE=route the routed database.
+TOP_ECO_SCRIPT ?= flow/eco_antenna.tcl
 eco-top: route-top
-	$(call eco,alder_cce,$(TOP_SDC) $(TOP)/route.odb $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS) \
-	  $(LANE_VIEWS_DIR)/alder_lane_typical.lib)
+	$(call stage,alder_cce,eco,$(TOP_ECO_SCRIPT),flow/extract.tcl $(TOP_SDC) $(TOP)/route.odb \
+	  $(TOP)/route.spef $(TOP_VIEWS) $(LANE_VIEWS) $(LANE_VIEWS_DIR)/alder_lane_typical.lib)
 
-# The merged GDS holds the lane's routed layout. The top's final database is
-# its routed one: its ECO stage stopped on congestion in the incremental
-# global route (GRT-0232, run record 13), and with congestion allowed the
-# router refused kept wires (DRT-1010) and rerouted the whole top (run
-# record 15). TOP_FINAL_SOURCE=eco takes the ECO stage.
-TOP_FINAL_SOURCE ?= route
+# The merged GDS holds the lane's routed layout
+TOP_FINAL_SOURCE ?= eco
 ifeq ($(filter route eco,$(TOP_FINAL_SOURCE)),)
 $(error TOP_FINAL_SOURCE is $(TOP_FINAL_SOURCE), not route or eco)
 endif
