@@ -242,7 +242,7 @@ Target                      Result
 ``make final-lane``         ``final.odb``, ``final.v`` and the merged ``final.gds``
 ``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the final stage
 ``make synth-top`` to
-``make final-top``          the same stages for the top, on the finished lane's views
+``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas only
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 ``make signoff``            every level, ``signoff run`` on both, scan shift, bank latency, reset, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
@@ -349,8 +349,12 @@ LEF, as sign-off extracts them. The flow platform's single rule set had read
 the lane's setup 0.19 ns better than sign-off in record 12.
 
 The repair at global route keeps a slew margin of 20% in the lane and 30%
-in the top, whose routed nets between banks and lanes grew most, and the
-top's repair cuts nets at 600 um.
+in the top, whose routed nets between banks and lanes grew most. It cuts
+nets at 400 um in the lane and 600 um in the top. Design and timing repair
+run again after the global route's antenna repair, without the cut, since
+the diodes and detours of that repair had slowed the nets that the lane's
+sign-off found over their limits in record 15. Their nets are then
+checked for antennas once more.
 
 Antenna repair after detailed routing runs in rounds: diodes to a margin of
 15% on the ratio, a detailed route of what they touch, and the check again,
@@ -377,11 +381,17 @@ hours. The detailed router can refuse wires kept from the routed database
 (DRT-1010), and the stage then routes every signal net again, which takes
 about 40 minutes in the lane. In record 15 that reroute left the lane's
 setup at -0.248 ns, against +0.056 ns before the stage, and the stage's
-guard stopped it, so the lane's final database is its routed one too. The
-top's final database is its routed one,
-since its ECO stage stopped on congestion in the incremental global route
-(GRT-0232, record 13) and, with congestion allowed, on the congested guides
-of its first antenna round (DRT-0352, record 15).
+guard stopped it, so the lane's final database is its routed one. This
+repair stage stopped on congestion at the top, in the incremental global
+route (GRT-0232, record 13) and, with congestion allowed, on the congested
+guides of its first antenna round (DRT-0352, record 15).
+
+The top's ECO stage therefore repairs antennas only
+(``flow/eco_antenna.tcl``), and its final database is that stage's. It
+removes the fillers, puts diodes on the nets that the check reports, routes
+what they touch and keeps the rest of the routed database, in up to four
+rounds. In record 16 the route stage's eighth round left one net over the
+ratio, and one round here took it under with 11 diodes.
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read
@@ -390,7 +400,9 @@ abstract LEF gives every input that reaches a gate inside the lane an
 antenna gate area of 0.06 um2, as the SRAM's run-time LEF does, below the
 smallest cell input of the library (0.126 um2). The one input that reaches
 no gate, the reserved ``cmd_arg[3]``, gets none: it has no gate oxide that a
-wire of the top could charge.
+wire of the top could charge. The top's hand-off LEF is written the same
+way, and its inputs ``reg_wdata[31:5]``, which the register file does not
+read, carry no gate area.
 
 5.3 Floorplan check
 -------------------
@@ -477,7 +489,7 @@ exactly only at one thread count.
 6.3 Clock insertion and flat timing
 -----------------------------------
 
-The clock insertion of run record 15, read flat on the sign-off outputs of
+The clock insertion of run record 16, read flat on the sign-off outputs of
 the closing ``make signoff`` (``flow/run_flat.sh insertion``), is listed
 below in ns, worst of each group. The top's own figures and the banks'
 rest on the SRAM's typical-only model and are estimates.
@@ -485,13 +497,18 @@ rest on the SRAM's typical-only model and are estimates.
 =============================== ========= ========= =========
 Clock pins                      ss        tt        ff
 =============================== ========= ========= =========
-``u_lane0/clk`` to ``u_lane3``  1.33-2.10 0.76-1.19 0.51-0.78
-SRAM ``clk0`` and ``clk1``      4.56      2.60      1.72
-Top flip-flops                  4.81      2.75      1.81
-Lane 0 flip-flops               4.80      2.62      1.72
-Lane 3 flip-flops               5.55      3.04      1.99
+``u_lane0/clk`` to ``u_lane3``  1.31-2.30 0.75-1.30 0.51-0.85
+SRAM ``clk0`` and ``clk1``      4.83      2.76      1.81
+Top flip-flops                  5.11      2.89      1.88
+Lane 0 flip-flops               4.78      2.61      1.72
+Lane 3 flip-flops               5.74      3.14      2.05
 =============================== ========= ========= =========
 
+The top's flip-flops reach 5.11 ns at ss behind the slow clock branch that
+its sign-off lists as open (record 16, section 4). The four lane clock
+chains are not balanced: lane 3's pin is reached about 1.0 ns after lane
+0's at ss.
+
 Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
-shift at every corner. In func, setup read +0.056 ns at ss (the lane's own
-path) and hold +0.047 ns at ff and +0.055 ns at tt.
+shift at every corner. In func, setup read +0.029 ns at ss (the lane's own
+path) and hold +0.036 ns at ff and +0.038 ns at tt.

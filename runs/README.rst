@@ -45,6 +45,11 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 15b    alder_lane   sign-off        +0.056     0          +0.063 0        0     399,572 (52%)          15_closing
 15c    alder_cce    detailed route  -0.417     -5.289     +0.047 0        n/r   not kept               15_closing
 15d    alder_cce    sign-off        +0.750     0          +0.047 0        0     297,107 own cells      15_closing
+16a    alder_lane   global route    +0.081     0          +0.075 0        n/r   not kept               16_closing
+16b    alder_lane   sign-off        +0.029     0          +0.064 0        0     407,885 (55%)          16_closing
+16c    alder_cce    detailed route  -0.433     -0.458     +0.032 0        n/r   not kept               16_closing
+16d    alder_cce    ECO (antennas)  -0.449     -0.493     +0.036 0        n/r   not kept               16_closing
+16e    alder_cce    sign-off        +0.797     0          +0.036 0        0     296,577 own cells      16_closing
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -62,3 +67,8 @@ path starts at the ``scan_enable`` port, which the flow's SDC leaves free
 and sign-off holds at 0 in func. Run 15d's setup and hold rest on the
 SRAM's typical-only model. Runs 15b and 15d come from one ``make signoff``
 from an empty ``build/``.
+Runs 16c and 16d are the flow's own extraction with the kit's rule sets,
+with the same worst path as 15c. Run 16e's setup and hold rest on the
+SRAM's typical-only model. Runs 16b and 16e come from one ``make signoff``
+from an empty ``build/`` at 1ae4180, continued at b8c7b36 for the top's
+ECO stage (record 16, section 5).

@@ -9,43 +9,41 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed top, run record 15](doc/figures/alder_cce_final_15.png)
+![Routed top, run record 16](doc/figures/alder_cce_final_16.png)
 
-The design is **not signed off**, and release 1.0 is **not declared**. The
+The lane `alder_lane` is **signed off**: SIGNOFF PASS, and its release run
+(`signoff run --release`) passes too. The top `alder_cce` is **not signed
+off** (SIGNOFF OPEN, 27 checks pass; open clocks and electrical, both on
+one branch of its clock tree), so release 1.0 is **not declared**. The
 figures below come from one `make signoff` from an empty `build/`, run
-record 15 (`runs/15_closing.rst`), at commit c1f60a5. The run began at
-19f409f, whose lane ECO stage stopped on its own guard, and went on in the
-same checkout at c1f60a5, which takes the lane's routed database instead;
-the stages before it were unchanged in content. Later commits change the
-Makefile's sign-off target (the top's run no longer depends on the lane's
-phony target, which ran the lane's sign-off twice) and documents only. The lane is SIGNOFF OPEN
-(25 checks pass; open electrical). The top is SIGNOFF OPEN (26 checks pass; open antenna, electrical and levels, the last because the lane is open). The release
-runs (`signoff run --release`) of both levels give SIGNOFF FAIL on the
-same open rows, listed under Open below.
+record 16 (`runs/16_closing.rst`), begun at commit 1ae4180 and continued
+in the same checkout at b8c7b36, which made the top's antenna ECO stage
+its final source; the stages before it were kept as built. Later commits
+change documents and the pending rows' figures only.
 
 ## Targets and results
 
 Figures that rest on the SRAM's typical-only model are marked as
-estimates. "Sign-off" is the machine's `signoff run` of run record 15.
+estimates. "Sign-off" is the machine's `signoff run` of run record 16.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Noise vector rate (sample_cycles) | at most 170 cycles | 163.4 | bench `test=workload`, sign-off runs/15 |
-| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/15 |
+| Noise vector rate (sample_cycles) | at most 170 cycles | 163.4 | bench `test=workload`, sign-off runs/16 |
+| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/16 |
 | Diagonal cell latency | at most 12 cycles | 12, asserted | `tests/unit/run_diag.sh` |
-| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs | `tests/bank_latency`, runs/15 |
-| Control outputs after reset (four-state) | none unknown | none unknown | `tests/reset_xcheck`, runs/15 |
-| Coverage, lines / branches | at least 90% / 90% | pass at both levels | sign-off coverage, runs/15 |
-| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,128 | synthesis, runs/15, specification 10.4 |
-| Top's own cells | estimate 14,000; ceiling 42,000 | 21,757 | synthesis, runs/15, specification 10.4 |
-| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, sign-off goals runs/15 |
+| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs | `tests/bank_latency`, runs/16 |
+| Control outputs after reset (four-state) | none unknown | none unknown | `tests/reset_xcheck`, runs/16 |
+| Coverage, lines / branches | at least 90% / 90% | lane 99.6% / 98.5%, top 99.6% / 98.7% | sign-off coverage, runs/16 |
+| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,128 | synthesis, runs/16, specification 10.4 |
+| Top's own cells | estimate 14,000; ceiling 42,000 | 21,757 | synthesis, runs/16, specification 10.4 |
+| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, sign-off goals runs/16 |
 | Layers | lane met1 to met4, top met1 to met5 | as planned | floorplan check, CI |
-| Lane setup / hold | 0 / 0 | +0.056 ns at ss / +0.063 ns | sign-off, runs/15 |
-| Top setup / hold | 0 / 0 | +0.750 ns at ss / +0.047 ns (estimate) | sign-off, runs/15 |
-| Flat setup / hold | 0 / 0 | +0.056 ns at ss / +0.047 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/15 |
-| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.548 ns at ss (lane 3 flops), 3.036 ns at tt, 1.985 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/15 |
-| IR drop | at most 1.5% | 0.013% (lane), 0.043% (top, estimate) | sign-off, runs/15 |
-| Scan chains | ten, shift without error | PASS on the final netlists | `tests/scan`, runs/15 |
+| Lane setup / hold | 0 / 0 | +0.029 ns at ss / +0.064 ns at ff | sign-off, runs/16 |
+| Top setup / hold | 0 / 0 | +0.797 ns at ss / +0.036 ns at ff (estimate) | sign-off, runs/16 |
+| Flat setup / hold | 0 / 0 | +0.029 ns at ss / +0.036 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/16 |
+| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.739 ns at ss (lane 3 flops), 3.136 ns at tt, 2.047 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/16 |
+| IR drop | at most 1.5% | 0.013% (lane), 0.043% (top, estimate) | sign-off, runs/16 |
+| Scan chains | ten, shift without error | PASS on the final netlists | `tests/scan`, runs/16 |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
 14,000 in the top. Nothing was padded or cut. The specification, section
@@ -62,36 +60,41 @@ Closed:
 - Full RTL of both levels and a top-level testbench written from the
   specification. The RTL changes after freeze are listed with their reasons
   in the specification, section 11.
+- The lane: every sign-off check passes, and its release run passes
+  (runs/16).
+- The top: setup, hold (estimate), antennas, LVS, DRC, IR drop (estimate),
+  the lane's verdict (levels) and its outline goal pass at sign-off
+  (runs/16).
 - Mutants pass at both levels (lane and top in CI). The top's control
-  figure stands on its bar of 14 of 20. Of its six survivors, four are
-  proved equivalent at the ports (`tests/mutants/prove.py`, run record 14)
-  and two are open there.
+  figure stands on its bar of 14 of 20. Of its six survivors, 99, 101, 105
+  and 109 are proved equivalent at the ports, and 96 is too, but for a
+  power-up value of the reset pipeline that the proofs do not cover
+  (`tests/mutants/prove.py`, run record 14).
 - Coverage, the rtl equivalence and the gate-level runs of the synthesized
-  and final netlists pass at both levels (sign-off, runs/15).
-- Lane setup, hold, clock pins, antennas, LVS, DRC and IR drop
-  (sign-off, runs/15); top setup, hold (estimate), clock pins, LVS, DRC,
-  IR drop (estimate) and its outline goal (sign-off, runs/15).
+  and final netlists pass at both levels (sign-off, runs/16).
 - Flat timing across both levels in func and shift at ss, tt and ff, clock
   insertion within 6.0 ns at every flop and macro clock pin, the scan shift
   simulation, the bank read latency and the four-state reset simulation,
-  all in the closing run (runs/15).
+  all in the closing run (runs/16).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at three
   corners, netlists and SDCs of both levels (integration notes, section 6).
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Lane electrical: 25 slew pins (worst `u_control/_1189_/X`, 1.738 ns of
-  1.497) and 2 capacitance pins at ss. The lane's final database is its
-  routed one, since its ECO stage, which repairs these, left setup at
-  -0.248 ns after routing every net again.
-- Top electrical: 35 slew pins at ss on antenna diodes of the route stage
-  (worst 1.082 ns of 1.0). The top's final database is its routed one,
-  since its ECO stage stopped on congestion (run records 13 and 15).
-- Top antenna: 1 net over the ratio after eight rounds, at the lane's
-  reserved input `cmd_arg[3]` of `u_lane0`.
-- Top levels: follows the lane's open row.
-- Release 1.0: the release runs of both levels fail on the rows above.
-- The top's mutant survivors 95 and 96 have neither a killing test nor a
-  proof (run record 14).
+- Top electrical: 11 clock pins over the slew limit at ss (worst
+  `clkbuf_leaf_24_clock_root_net_regs/A`, 1.575 ns of 1.0) and 9 at tt.
+  One branch buffer of the tree, `clkbuf_5_21__f_clock_root_net_regs`,
+  drives nine leaf buffers about 1,150 um away. The clock stage's
+  placement estimate read 0.80 ns there, and no later stage repairs clock
+  nets. The fix is a repeater on long clock nets in the clock stage, which
+  rebuilds both levels (run record 16, section 4).
+- Top clocks: port register skew 0.722 ns at ss against 0.5, on the
+  registers behind the same branch.
+- Release 1.0: the top's release run fails on the two rows above.
+- Survivor 95 of the top's mutants: the scheduler and the lane are proved
+  to keep it unobservable given the ring's rules at the lane's ports, and
+  those rules are not proved (run record 14, section 6).
+- The four lane clock chains are not balanced (lane 3's clock pin about
+  1.0 ns after lane 0's at ss).
 
 ## Use
 
@@ -103,7 +106,7 @@ the sky130A kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make test` | the continuous integration: model and unit checks, the sign-off function checks (bench, mutants, coverage) at both levels, the lane's placement with the floorplan check and its fault test, and early sign-off runs of both levels |
-| `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; both take their routed databases, and `LANE_FINAL_SOURCE=eco` or `TOP_FINAL_SOURCE=eco` takes a level's ECO stage |
+| `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; the lane takes its routed database (`LANE_FINAL_SOURCE=eco` takes its timing ECO stage) and the top its antenna ECO stage (`TOP_FINAL_SOURCE=route` takes the routed one) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on both levels (the lane's while the top is built), the scan shift, bank latency and reset simulations, flat timing and the insertion report; about four hours |
 | `make pictures` | routed layout pictures of both final databases under `build/pictures/` |
