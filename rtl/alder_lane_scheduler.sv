@@ -202,8 +202,12 @@ module alder_lane_scheduler (
     if (start_noise) begin
       lead <= packet_data;
     end
+    // The first entry can miss the cycle in which its coefficients arrive
+    // (no word, no own space), so the column is set while the cell works.
     if (entry_issue) begin
       column <= entry_column + 1'b1;
+    end else if (state == QrWait || state == CalWait) begin
+      column <= row + 1'b1;
     end
   end
 

@@ -132,6 +132,9 @@ module lane_tb #(
   int          in_credits = 16;
   logic        downstream_open = 1'b1;
   logic [1:0]  credit_delay = '0;
+  int          open_percent = 100;
+  int          pressure = 100;
+  int          owed = 0;
 
   always @(posedge clk) begin
     int credits;
@@ -149,9 +152,22 @@ module lane_tb #(
   logic [40:0] received [$];
   longint      received_cycle [$];
 
+  // Under back-pressure a credit is held back in (100 - pressure)% of the
+  // cycles, and returned later.
   always @(posedge clk) begin
+    int due;
     credit_delay <= {credit_delay[0], ring_out_valid && downstream_open};
-    ring_out_credit <= credit_delay[1] && downstream_open;
+    due = owed + int'(credit_delay[1] && downstream_open);
+    if (!downstream_open) begin
+      due = 0;
+    end
+    if (due > 0 && (pressure >= 100 || int'($urandom % 100) < pressure)) begin
+      ring_out_credit <= 1'b1;
+      due--;
+    end else begin
+      ring_out_credit <= 1'b0;
+    end
+    owed <= due;
     if (ring_out_valid) begin
       received.push_back({ring_out_data, ring_out_kind, ring_out_row, ring_out_first, ring_out_last});
       received_cycle.push_back(cycle);
@@ -386,6 +402,7 @@ module lane_tb #(
     if (!$value$plusargs("dir=%s", directory)) begin
       directory = "build/lane/unit";
     end
+    void'($value$plusargs("open=%d", open_percent));
     if (!$value$plusargs("lane=%d", lane_number)) begin
       lane_number = 0;
     end
@@ -412,6 +429,7 @@ module lane_tb #(
     end
 
     // noise packets
+    pressure = open_percent;
     read_words("noise_in.txt", inputs);
     read_words("noise_out.txt", expected);
     clear_received();
@@ -437,6 +455,7 @@ module lane_tb #(
     end
 
     // DUMP of the four rows
+    pressure = 100;
     read_words("dump_noise.txt", expected);
     clear_received();
     for (int row = 0; row < 4; row++) begin
@@ -450,6 +469,7 @@ module lane_tb #(
     if (zero_diagonals != expected_zeros) begin
       fail($sformatf("FREEZE: %0d zero diagonals, expected %0d", zero_diagonals, expected_zeros));
     end
+    pressure = open_percent;
     read_words("cal_in.txt", inputs);
     read_words("cal_out.txt", expected);
     clear_received();
@@ -459,6 +479,7 @@ module lane_tb #(
       send_queue.push_back(inputs[n]);
     end
     wait_for_words(expected.size(), 100000);
+    pressure = 100;
     compare_words("calibration", expected, received);
     if ((saturations != 0) != (expected_cal_saturated != 0)) begin
       fail($sformatf("calibration saturation: %0d pulses, expected %0d", saturations, expected_cal_saturated));

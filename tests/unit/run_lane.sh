@@ -5,8 +5,8 @@
 # Usage: tests/unit/run_lane.sh [MULTIPLIERS] [--vectors DIR]
 #
 # Writes model vectors for lanes 0 to 3 under build/lane/unit/, builds
-# tests/unit/lane_tb.sv with Verilator against rtl/ and runs one simulation a
-# lane. With --vectors DIR the files in DIR/lane0 to DIR/lane3 are used as
+# tests/unit/lane_tb.sv with Verilator against rtl/ and runs two simulations
+# a lane, the second with the output credits held back. With --vectors DIR the files in DIR/lane0 to DIR/lane3 are used as
 # they are, which is how a changed expectation is shown to fail. The exit
 # status is non-zero on a missing tool or file, a build error, or any run
 # whose last line is not BENCH PASS.
@@ -257,17 +257,26 @@ if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -
   exit 1
 fi
 
+# Each lane runs once with its output credits on time and once with them
+# held back in 80% of the cycles during the noise and calibration streams.
 status=0
 for lane in 0 1 2 3; do
-  log="$work/lane${lane}_m$multipliers.log"
-  timeout 120 "$build/Vlane_tb" +dir="$vectors/lane$lane" +lane="$lane" > "$log" 2>&1 || true
-  grep "^FIGURE\|^BENCH ERROR" "$log" | sed "s/^/lane $lane: /" || true
-  last=$(grep -v '^- ' "$log" | tail -1)
-  if [ "$last" = "BENCH PASS" ]; then
-    echo "lane $lane, MULTIPLIERS $multipliers: PASS"
-  else
-    echo "lane $lane, MULTIPLIERS $multipliers: FAIL ($last)"
-    status=1
-  fi
+  for open in 100 20; do
+    name="lane $lane, MULTIPLIERS $multipliers"
+    log="$work/lane${lane}_m$multipliers.log"
+    if [ "$open" != 100 ]; then
+      name="$name, credits $open%"
+      log="$work/lane${lane}_m${multipliers}_open$open.log"
+    fi
+    timeout 120 "$build/Vlane_tb" +dir="$vectors/lane$lane" +lane="$lane" +open="$open" > "$log" 2>&1 || true
+    grep "^FIGURE\|^BENCH ERROR" "$log" | sed "s/^/$name: /" || true
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ "$last" = "BENCH PASS" ]; then
+      echo "$name: PASS"
+    else
+      echo "$name: FAIL ($last)"
+      status=1
+    fi
+  done
 done
 exit $status
