@@ -520,15 +520,39 @@ PROOFS["lane_ports"] = {
     "depth": 2,
 }
 
-# The lane's side of element_watch that needs the rotator, under the rules
-# and a packet shape rule that no proof gives yet. Undecided after 600 s.
-OPEN["lane_elements"] = {
+# The lane's element path, with the diagonal cell's datapath cut so that its
+# sequencer stays exact. The proof is one step of induction over the unit's
+# invariant: from any start, a cycle in which every bit of ok holds is
+# followed by one in which each holds (bmc3 over two frames, every register
+# free in the first but the two that mark it, each bit its own output). ok
+# holds in the first cycle from zeros, and lane_elements_start checks the
+# first cycles after reset as well.
+LANE_ELEMENTS = ["rtl/alder_lane_ring.sv", "rtl/alder_lane_fifo.sv", "rtl/alder_lane_decoder.sv",
+                 "rtl/alder_lane_scheduler.sv", "rtl/alder_lane_control.sv", "rtl/alder_lane_rotator.sv",
+                 "rtl/alder_lane_multiplier.sv", "rtl/alder_lane_ports.sv", "rtl/alder_diag.sv",
+                 "tests/mutants/lane.sv"]
+DIAG_DATAPATH = ["alder_diag_mult", "alder_sqrt", "alder_recip"]
+
+PROOFS["lane_elements"] = {
     "place": "rtl/alder_lane_scheduler.sv",
-    "change": "none: the lane keeps the second part of its side in element_watch",
+    "change": "none: the lane keeps the second part of its side, and its packets out keep their shape",
     "top": "lane_elements",
-    "files": LANE_PORTS + ["rtl/alder_lane_rotator.sv", "rtl/alder_lane_multiplier.sv"],
+    "files": LANE_ELEMENTS,
+    "cut": DIAG_DATAPATH,
     "property": True,
+    "parameters": {"STEP": 1},
+    "free_start": True,
+    "bounded": 2,
+    "split": True,
+    "seconds": 3600,
 }
+PROOFS["lane_elements_start"] = dict(
+    PROOFS["lane_elements"],
+    change="none: the first 12 cycles from reset",
+    parameters={},
+    free_start=False,
+    bounded=12,
+)
 
 SEQUENCER_LANES = ["rtl/alder_cce_reset.sv"] + SEQUENCER + [RING]
 
@@ -564,7 +588,8 @@ PROOFS["input_quiet"] = {
 
 PROOFS["ring_elements"] = {
     "place": "rtl/alder_cce_input.sv",
-    "change": "none: no element word reaches a lane while a command is outstanding, and a command finds none held",
+    "change": "none: no element word reaches a lane while a command is outstanding, a command finds none held, "
+              "and every lane gets whole packets of its row's shape",
     "top": "ring_elements",
     "files": SEQUENCER_LANES + ["rtl/alder_cce_input.sv", "rtl/alder_cce_wrap.sv", "rtl/alder_cce_ring_stage.sv",
                                 "rtl/alder_cce_ring_buffer.sv"],
@@ -605,6 +630,37 @@ OBSERVABLE["ring_elements_unkept"] = dict(
     parameters={"LANE_RULES": 0},
     depth=0,
     change="none, with the lanes' ports free (dprove)",
+)
+OBSERVABLE["ring_elements_shapeless"] = dict(
+    PROOFS["ring_elements"],
+    parameters={"LANE_SHAPE": 0},
+    depth=0,
+    change="none, with the packet shape dropped from the lanes' side (dprove)",
+)
+OBSERVABLE["ring_elements_row"] = dict(
+    PROOFS["ring_elements"],
+    place="rtl/alder_cce_wrap.sv:159",
+    depth=0,
+    change="the wrap sends input packets to lane 0 as row 1 (dprove)",
+    file="rtl/alder_cce_wrap.sv",
+    before="out_row <= 4'd0;",
+    after="out_row <= 4'd1;",
+)
+OBSERVABLE["lane_elements_stale"] = dict(
+    PROOFS["lane_elements"],
+    place="rtl/alder_lane_scheduler.sv:209",
+    change="the first entry column is set only by an entry, as before the fix",
+    file="rtl/alder_lane_scheduler.sv",
+    before="end else if (state == QrWait || state == CalWait) begin\n      column <= row + 1'b1;\n    end",
+    after="end",
+)
+OBSERVABLE["lane_elements_latency"] = dict(
+    PROOFS["lane_elements"],
+    place="rtl/alder_diag.sv:52",
+    change="the diagonal cell's rotation ends after 4 steps, not 11",
+    file="rtl/alder_diag.sv",
+    before="localparam logic [4:0] QR_LAST    = 5'd11;",
+    after="localparam logic [4:0] QR_LAST    = 5'd4;",
 )
 OBSERVABLE["lane_ports_credit"] = dict(
     PROOFS["lane_ports"],
@@ -678,12 +734,15 @@ def yosys_script(proof, design=None):
                   "design -copy-from gate -as gate gate\n"
                   "miter -equiv -flatten gold gate miter\n"
                   "hierarchy -top miter\n")
+    # A proof from a free start keeps the registers without a start value
+    # free, which write_aiger -zinit gives as extra inputs.
+    start = "" if proof.get("free_start") else "zinit -all\n"
     return (design
             + "flatten\n"
             "memory_map\n"
             "opt_clean\n"
-            "zinit -all\n"
-            "setundef -undriven -anyseq\n"
+            + start
+            + "setundef -undriven -anyseq\n"
             "techmap\n"
             "opt -fast\n"
             "simplemap\n"
@@ -743,7 +802,8 @@ def pair_source(proof, ports):
             else:
                 for side in sides:
                     head.append(f"  input wire [{width - 1}:0] {name_of('free_' + side, name)},")
-    head.append("  output wire trigger")
+    trigger_width = ports["bad"][1] if proof.get("property") and proof.get("split") else 1
+    head.append(f"  output wire [{trigger_width - 1}:0] trigger" if trigger_width > 1 else "  output wire trigger")
     head.append(");")
     for side in sides:
         for name, (direction, width) in ports.items():
@@ -773,7 +833,7 @@ def pair_source(proof, ports):
             connections.append(f"    .\\{name} ({value})")
         body.append(f"  {side} u_{side} (\n" + ",\n".join(connections) + "\n  );")
     if proof.get("property"):
-        body.append(f"  assign trigger = |{name_of('gold', 'bad')};")
+        body.append(f"  assign trigger = {'' if trigger_width > 1 else '|'}{name_of('gold', 'bad')};")
         return "\n".join(head + body + ["endmodule", ""])
     outputs = [name for name, (direction, width) in ports.items()
                if direction == "output" and "__" not in name and "." not in name]
@@ -823,6 +883,7 @@ def cut_build(work, proof):
 
 
 def run_proof(name, proof, work_root, seconds):
+    seconds = proof.get("seconds", seconds)
     work = os.path.join(work_root, name)
     if os.path.isdir(work):
         shutil.rmtree(work)
@@ -847,7 +908,10 @@ def run_proof(name, proof, work_root, seconds):
     # A proof that states its own invariant is k-induction: a bounded check
     # of the first k + 2 cycles and the inductive step over k cycles.
     depth = proof.get("depth", 0)
-    if depth:
+    frames = proof.get("bounded", 0)
+    if frames:
+        engine = f"bmc3 -F {frames} -T {seconds}"
+    elif depth:
         engine = f"bmc3 -F {depth + 2} -T {seconds}; ind -F {depth} -T {seconds} -v"
     else:
         engine = f"dprove -v -T {seconds}"
@@ -867,10 +931,18 @@ def run_proof(name, proof, work_root, seconds):
     stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", output)
     size = f"{stats.group(3)} latches, {stats.group(4)} AND nodes" if stats else "size unread"
     bounded = re.search(r"No output asserted in (\d+) frames", output)
+    failed = re.search(r"Output \d+ of miter \S+ was asserted in frame (\d+)", output)
+
+    # A bounded proof passes only when bmc3 covered every frame in time.
+    if frames:
+        if failed:
+            return "DIFFERS", f"counterexample in frame {failed.group(1)} ({size})", elapsed
+        if bounded and int(bounded.group(1)) >= frames and not re.search(r"timeout", output, re.I):
+            return "PROVED", f"holds in {frames} frames ({size})", elapsed
+        return "UNDECIDED", f"no verdict, see {work}/dprove.log ({size})", elapsed
     base_case = not depth or (bounded and int(bounded.group(1)) >= depth + 2)
     if base_case and re.search(r"^Networks are equivalent", output, re.M):
         return "PROVED", f"{'property holds' if proof.get('property') else 'equivalent'} ({size})", elapsed
-    failed = re.search(r"Output \d+ of miter \S+ was asserted in frame (\d+)", output)
     if (re.search(r"Networks are not equivalent", output, re.I) or depth) and failed:
         return "DIFFERS", f"counterexample in frame {failed.group(1)} ({size})", elapsed
     return "UNDECIDED", f"no verdict, see {work}/dprove.log ({size})", elapsed

@@ -1150,18 +1150,26 @@ endmodule
 // rules_kept says that no element word arrives from a command's cmd_valid
 // until its sts_done, that a command arrives only with every element
 // word's credit returned, and that the next stage returns a credit only for
-// a word it holds.
-module element_watch (
+// a word it holds. Both sides also keep the packet shape: a packet of row
+// r has 16 - r element words of that row, first and last flagged, and no
+// other word comes inside it. SHAPED = 0 drops the shape from lane_kept.
+module element_watch #(
+  parameter bit SHAPED = 1'b1
+) (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       cmd_clear,
   input  logic       idle,
   input  logic       ring_in_valid,
   input  logic [2:0] ring_in_kind,
+  input  logic [3:0] ring_in_row,
+  input  logic       ring_in_first,
   input  logic       ring_in_last,
   input  logic       ring_in_credit,
   input  logic       ring_out_valid,
   input  logic [2:0] ring_out_kind,
+  input  logic [3:0] ring_out_row,
+  input  logic       ring_out_first,
   input  logic       ring_out_last,
   input  logic       ring_out_credit,
   input  logic       cmd_valid,
@@ -1218,6 +1226,8 @@ module element_watch (
   logic [4:0] in_words;
   logic [4:0] out_words;
   logic [1:0] out_held;
+  logic [3:0] open_row;
+  logic [3:0] out_row;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -1243,15 +1253,30 @@ module element_watch (
       end
       tokens <= tokens + 3'(token_in) - 3'(token_out);
       if (element_in) begin
+        open_row <= ring_in_row;
         open_in <= !ring_in_last;
         in_words <= ring_in_last ? 5'd0 : open_in ? in_words + 5'd1 : 5'd1;
       end
       if (element_out) begin
+        out_row <= ring_out_row;
         out_words <= ring_out_last ? 5'd0 : out_words + 5'd1;
       end
       out_held <= out_held + 2'(ring_out_valid) - 2'(ring_out_credit);
     end
   end
+
+  // packet shape
+  logic in_shaped;
+  logic in_whole;
+  logic out_shaped;
+
+  assign in_shaped = !element_in || (ring_in_first == !open_in
+                                     && (!open_in || ring_in_row == open_row)
+                                     && ring_in_last == ((open_in ? in_words + 5'd1 : 5'd1) == 5'd16 - 5'(ring_in_row)));
+  assign in_whole = !ring_in_valid || !open_in || element_in;
+  assign out_shaped = !element_out || (ring_out_first == (out_words == 5'd0)
+                                       && (out_words == 5'd0 || ring_out_row == out_row)
+                                       && ring_out_last == (out_words + 5'd1 == 5'd16 - 5'(ring_out_row)));
 
   assign lane_kept = !checked || ((!ring_in_credit || held != 5'd0)
                                   && (!flush_before || (!ring_out_valid && !ring_in_credit && !sts_done))
@@ -1261,21 +1286,59 @@ module element_watch (
                                   && (!element_out || tokens != 3'd0 || (open_in && out_words + 5'd2 <= in_words))
                                   && (!ring_out_valid || out_words == 5'd0 || element_out)
                                   && (!element_out || ring_out_last || out_words < 5'd14)
-                                  && (tokens != 3'd0 || open_in || noise_held == 5'd0));
+                                  && (tokens != 3'd0 || open_in || noise_held == 5'd0)
+                                  && (out_shaped || !SHAPED));
 
   assign rules_kept = !checked || ((!element_in || !(outstanding || cmd_valid))
-                                   && (!cmd_valid || noise_held == 5'd0)
+                                   && (!cmd_valid || (noise_held == 5'd0 && tokens == 3'd0))
                                    && (!token_in || tokens < 3'd3)
-                                   && (!ring_out_credit || out_held != 2'd0));
+                                   && (!ring_out_credit || out_held != 2'd0)
+                                   && in_shaped
+                                   && in_whole);
+
+endmodule
+
+// One word of a link, taken as element_watch takes a word at the lane's
+// input. shaped says that the word keeps the packet shape of the state
+// before it, and the state after it comes out. An invalid word leaves the
+// state as it was.
+module packet_step (
+  input  logic       open_before,
+  input  logic [4:0] words_before,
+  input  logic [3:0] row_before,
+  input  logic       valid,
+  input  logic [2:0] kind,
+  input  logic [3:0] row,
+  input  logic       first,
+  input  logic       last,
+  output logic       open_after,
+  output logic [4:0] words_after,
+  output logic [3:0] row_after,
+  output logic       shaped
+);
+
+  logic element;
+
+  assign element = valid && kind[2:1] == 2'b00;
+  assign shaped = !valid
+               || (element ? (first == !open_before
+                              && (!open_before || row == row_before)
+                              && last == ((open_before ? words_before + 5'd1 : 5'd1) == 5'd16 - 5'(row)))
+                           : !open_before);
+  assign open_after = element ? !last : open_before;
+  assign words_after = !element ? words_before : last ? 5'd0 : open_before ? words_before + 5'd1 : 5'd1;
+  assign row_after = element ? row : row_before;
 
 endmodule
 
 // The element path of the top: input stage, wrap, the three ring stages and
 // the sequencer, with data words 0 and the lanes' ports free. bad rises if
 // a lane's port breaks the rules of element_watch while every lane has kept
-// its side in every earlier cycle. LANE_RULES = 0 drops the lanes' side.
+// its side in every earlier cycle. LANE_RULES = 0 drops the lanes' side,
+// LANE_SHAPE = 0 only its packet shape.
 module ring_elements #(
-  parameter bit LANE_RULES = 1'b1
+  parameter bit LANE_RULES = 1'b1,
+  parameter bit LANE_SHAPE = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -1300,6 +1363,7 @@ module ring_elements #(
   input  logic        result_ready,
   input  logic [3:0]  lane_valid,
   input  logic [3:0][2:0] lane_kind,
+  input  logic [3:0][3:0] lane_row,
   input  logic [3:0]  lane_first,
   input  logic [3:0]  lane_last,
   input  logic [3:0]  lane_credit,
@@ -1411,7 +1475,7 @@ module ring_elements #(
       .in_valid   (lane_valid[stage]),
       .in_data    (32'd0),
       .in_kind    (lane_kind[stage]),
-      .in_row     (4'd0),
+      .in_row     (lane_row[stage]),
       .in_first   (lane_first[stage]),
       .in_last    (lane_last[stage]),
       .in_credit  (ring_out_credit[stage]),
@@ -1432,7 +1496,7 @@ module ring_elements #(
     .in_valid     (lane_valid[3]),
     .in_data      (32'd0),
     .in_kind      (lane_kind[3]),
-    .in_row       (4'd0),
+    .in_row       (lane_row[3]),
     .in_first     (lane_first[3]),
     .in_last      (lane_last[3]),
     .in_credit    (ring_out_credit[3]),
@@ -1461,17 +1525,23 @@ module ring_elements #(
   logic [3:0] rules_kept;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    element_watch u_watch (
+    element_watch #(
+      .SHAPED (LANE_SHAPE)
+    ) u_watch (
       .clk             (clk),
       .reset_n         (reset_n),
       .cmd_clear       (cmd_clear[lane]),
       .idle            (idle),
       .ring_in_valid   (ring_in_valid[lane]),
       .ring_in_kind    (ring_in_kind[lane]),
+      .ring_in_row     (ring_in_row[lane]),
+      .ring_in_first   (ring_in_first[lane]),
       .ring_in_last    (ring_in_last[lane]),
       .ring_in_credit  (lane_credit[lane]),
       .ring_out_valid  (lane_valid[lane]),
       .ring_out_kind   (lane_kind[lane]),
+      .ring_out_row    (lane_row[lane]),
+      .ring_out_first  (lane_first[lane]),
       .ring_out_last   (lane_last[lane]),
       .ring_out_credit (ring_out_credit[lane]),
       .cmd_valid       (cmd_valid[lane]),
@@ -1521,6 +1591,8 @@ module ring_elements #(
   // the tokens in the ring. A lane's open packet out has its words in the
   // link behind the link's last token and in the next lane's open packet in,
   // and while the lane holds no token it is behind its own open packet in.
+  // Taken in order from the next lane's packet in, the link's words keep
+  // the packet shape and leave the packet state of the lane's packet out.
   logic [2:0] link_tokens [4];
   logic [4:0] link_after [4];
   logic [5:0] ring_tokens;
@@ -1528,6 +1600,7 @@ module ring_elements #(
   logic [5:0] vectors;
   logic [3:0] chain_ok;
   logic [3:0] whole;
+  logic [3:0] shape_ok;
   logic [3:0] lane_ok;
 
   for (genvar stage = 0; stage < 3; stage++) begin : g_link
@@ -1568,6 +1641,65 @@ module ring_elements #(
                                == link_after[stage + 1]
                                   + ((link_tokens[stage + 1] == 3'd0 && g_lane[stage + 1].u_watch.open_in)
                                      ? g_lane[stage + 1].u_watch.in_words : 5'd0);
+
+    // the link's words from the next lane's packet in to this lane's out
+    logic       open_state [4];
+    logic [4:0] words_state [4];
+    logic [3:0] row_state [4];
+    logic [2:0] shaped;
+
+    assign open_state[0] = g_lane[stage + 1].u_watch.open_in;
+    assign words_state[0] = g_lane[stage + 1].u_watch.in_words;
+    assign row_state[0] = g_lane[stage + 1].u_watch.open_row;
+
+    packet_step u_word0 (
+      .open_before  (open_state[0]),
+      .words_before (words_state[0]),
+      .row_before   (row_state[0]),
+      .valid        (ring_in_valid[stage + 1]),
+      .kind         (ring_in_kind[stage + 1]),
+      .row          (ring_in_row[stage + 1]),
+      .first        (ring_in_first[stage + 1]),
+      .last         (ring_in_last[stage + 1]),
+      .open_after   (open_state[1]),
+      .words_after  (words_state[1]),
+      .row_after    (row_state[1]),
+      .shaped       (shaped[0])
+    );
+
+    packet_step u_word1 (
+      .open_before  (open_state[1]),
+      .words_before (words_state[1]),
+      .row_before   (row_state[1]),
+      .valid        (first_valid),
+      .kind         (first_word[8:6]),
+      .row          (first_word[5:2]),
+      .first        (first_word[1]),
+      .last         (first_word[0]),
+      .open_after   (open_state[2]),
+      .words_after  (words_state[2]),
+      .row_after    (row_state[2]),
+      .shaped       (shaped[1])
+    );
+
+    packet_step u_word2 (
+      .open_before  (open_state[2]),
+      .words_before (words_state[2]),
+      .row_before   (row_state[2]),
+      .valid        (second_valid),
+      .kind         (second_word[8:6]),
+      .row          (second_word[5:2]),
+      .first        (second_word[1]),
+      .last         (second_word[0]),
+      .open_after   (open_state[3]),
+      .words_after  (words_state[3]),
+      .row_after    (row_state[3]),
+      .shaped       (shaped[2])
+    );
+
+    assign shape_ok[stage + 1] = &shaped
+                              && words_state[3] == g_lane[stage].u_watch.out_words
+                              && (!open_state[3] || row_state[3] == g_lane[stage].u_watch.out_row);
   end
 
   // the wrap: lane 3's words in its buffer, the word to lane 0 and a retire
@@ -1612,6 +1744,79 @@ module ring_elements #(
   logic [4:0] input_taken;
 
   assign input_taken = (packet_valid && packet_last) ? 5'd15 : 5'(u_input.send_index) - 5'(packet_valid);
+
+  // The word to lane 0 closes its packet in, or leaves it open with the
+  // input packet's words or with lane 3's, as the wrap's source says. Lane
+  // 3's words in the buffer continue that packet only in the last case.
+  logic       wrap_open [4];
+  logic [4:0] wrap_words [4];
+  logic [3:0] wrap_row [4];
+  logic [2:0] wrap_shaped;
+  logic       resumed;
+  logic       resume_open;
+  logic [4:0] resume_words;
+  logic       source_ok;
+
+  assign wrap_open[0] = g_lane[0].u_watch.open_in;
+  assign wrap_words[0] = g_lane[0].u_watch.in_words;
+  assign wrap_row[0] = g_lane[0].u_watch.open_row;
+
+  packet_step u_wrap_word0 (
+    .open_before  (wrap_open[0]),
+    .words_before (wrap_words[0]),
+    .row_before   (wrap_row[0]),
+    .valid        (ring_in_valid[0]),
+    .kind         (ring_in_kind[0]),
+    .row          (ring_in_row[0]),
+    .first        (ring_in_first[0]),
+    .last         (ring_in_last[0]),
+    .open_after   (wrap_open[1]),
+    .words_after  (wrap_words[1]),
+    .row_after    (wrap_row[1]),
+    .shaped       (wrap_shaped[0])
+  );
+
+  assign resumed = u_wrap.source == 2'd1;
+  assign resume_open = resumed && wrap_open[1];
+  assign resume_words = resumed ? wrap_words[1] : 5'd0;
+
+  packet_step u_wrap_word1 (
+    .open_before  (resume_open),
+    .words_before (resume_words),
+    .row_before   (wrap_row[1]),
+    .valid        (wrap_first_valid),
+    .kind         (wrap_first[8:6]),
+    .row          (wrap_first[5:2]),
+    .first        (wrap_first[1]),
+    .last         (wrap_first[0]),
+    .open_after   (wrap_open[2]),
+    .words_after  (wrap_words[2]),
+    .row_after    (wrap_row[2]),
+    .shaped       (wrap_shaped[1])
+  );
+
+  packet_step u_wrap_word2 (
+    .open_before  (wrap_open[2]),
+    .words_before (wrap_words[2]),
+    .row_before   (wrap_row[2]),
+    .valid        (wrap_second_valid),
+    .kind         (wrap_second[8:6]),
+    .row          (wrap_second[5:2]),
+    .first        (wrap_second[1]),
+    .last         (wrap_second[0]),
+    .open_after   (wrap_open[3]),
+    .words_after  (wrap_words[3]),
+    .row_after    (wrap_row[3]),
+    .shaped       (wrap_shaped[2])
+  );
+
+  assign source_ok = u_wrap.source == 2'd0 ? !wrap_open[1]
+                   : resumed ? wrap_open[1]
+                   : wrap_open[1] && wrap_words[1] == input_taken && wrap_row[1] == 4'd0;
+  assign shape_ok[0] = &wrap_shaped && source_ok
+                    && wrap_words[3] == g_lane[3].u_watch.out_words
+                    && (!wrap_open[3] || wrap_row[3] == g_lane[3].u_watch.out_row)
+                    && (!packet_valid || (packet_first == (input_taken == 5'd0) && packet_last == (input_taken == 5'd15)));
 
   logic [3:0][1:0] sink_count;
   logic [3:0]      sink_credit;
@@ -1670,6 +1875,7 @@ module ring_elements #(
                   && (state < 6'd33 || vectors == 6'd0)
                   && &chain_ok
                   && &whole
+                  && &shape_ok
                   && &lane_ok;
 
   // The unit clear outlasts the lanes' flush by one cycle, in which every
@@ -1721,580 +1927,5 @@ module ring_elements #(
 
   assign bad = lanes_kept_before && facts
             && !(&rules_kept && retire_kept && clearing && (!settled || invariant));
-
-endmodule
-
-// The lane's units of lane_ports with the rotator, whose sources are wired
-// as in alder_lane. bad rises if the lane breaks the second part of its side
-// in element_watch while the rules have held since the last flush.
-module lane_elements #(
-  parameter int MULTIPLIERS = 4
-) (
-  input  logic               clk,
-  input  logic               flush,
-  input  logic [1:0]         lane_id,
-  input  logic               ring_in_valid,
-  input  logic [31:0]        ring_in_data,
-  input  logic [2:0]         ring_in_kind,
-  input  logic [3:0]         ring_in_row,
-  input  logic               ring_in_first,
-  input  logic               ring_in_last,
-  input  logic               ring_out_credit,
-  input  logic               cmd_valid,
-  input  logic [3:0]         cmd_op,
-  input  logic [3:0]         cmd_arg,
-  input  logic [3:0]         cmd_cal_shift,
-  input  logic [31:0]        read_data,
-  input  logic [59:0]        diagonal_bits,
-  input  logic               diag_busy,
-  input  logic               qr_valid,
-  input  logic               qr_identity,
-  input  logic signed [16:0] qr_c,
-  input  logic signed [16:0] qr_si,
-  input  logic signed [16:0] qr_sq,
-  input  logic [14:0]        qr_rho,
-  input  logic               qr_saturated,
-  input  logic               recip_valid,
-  input  logic [16:0]        recip_inv,
-  input  logic [4:0]         recip_shift,
-  input  logic               recip_zero,
-  input  logic [39:0]        norm_alpha,
-  input  logic [39:0]        norm_beta,
-  input  logic               form_valid,
-  input  logic               form_skip,
-  input  logic signed [16:0] form_c,
-  input  logic signed [16:0] form_ui,
-  input  logic signed [16:0] form_uq,
-  input  logic               arrive_a,
-  input  logic               arrive_b,
-  input  logic [31:0]        data_a,
-  input  logic [31:0]        data_b,
-  input  logic               final_written,
-  output logic               bad
-);
-
-  logic [14:0] diagonal [4];
-
-  for (genvar row = 0; row < 4; row++) begin : g_diagonal
-    assign diagonal[row] = diagonal_bits[15 * row +: 15];
-  end
-
-  // ring interface
-  logic        ring_in_credit;
-  logic        ring_out_valid;
-  logic [31:0] ring_out_data;
-  logic [2:0]  ring_out_kind;
-  logic [3:0]  ring_out_row;
-  logic        ring_out_first;
-  logic        ring_out_last;
-  logic        packet_valid;
-  logic [31:0] packet_data;
-  logic        packet_calibration;
-  logic [3:0]  packet_row;
-  logic        packet_first;
-  logic        packet_last;
-  logic        own_space;
-  logic        own_reserve;
-  logic        own_push;
-  logic [31:0] own_data;
-  logic [2:0]  own_kind;
-  logic [3:0]  own_row;
-  logic        own_first;
-  logic        own_last;
-  logic        own_end;
-  logic        end_sent;
-
-  alder_lane_ring u_ring (
-    .clk                (clk),
-    .flush              (flush),
-    .ring_in_valid      (ring_in_valid),
-    .ring_in_data       (ring_in_data),
-    .ring_in_kind       (ring_in_kind),
-    .ring_in_row        (ring_in_row),
-    .ring_in_first      (ring_in_first),
-    .ring_in_last       (ring_in_last),
-    .ring_in_credit     (ring_in_credit),
-    .ring_out_valid     (ring_out_valid),
-    .ring_out_data      (ring_out_data),
-    .ring_out_kind      (ring_out_kind),
-    .ring_out_row       (ring_out_row),
-    .ring_out_first     (ring_out_first),
-    .ring_out_last      (ring_out_last),
-    .ring_out_credit    (ring_out_credit),
-    .packet_valid       (packet_valid),
-    .packet_data        (packet_data),
-    .packet_calibration (packet_calibration),
-    .packet_row         (packet_row),
-    .packet_first       (packet_first),
-    .packet_last        (packet_last),
-    .packet_pop         (packet_pop),
-    .own_reserve        (own_reserve),
-    .own_space          (own_space),
-    .own_push           (own_push),
-    .own_data           (own_data),
-    .own_kind           (own_kind),
-    .own_row            (own_row),
-    .own_first          (own_first),
-    .own_last           (own_last),
-    .own_end            (own_end),
-    .end_sent           (end_sent)
-  );
-
-  // command decoder
-  logic       command_pending;
-  logic       command_accept;
-  logic       op_freeze;
-  logic       op_ident;
-  logic       op_pass1;
-  logic       op_pass2;
-  logic       op_norm;
-  logic       op_dump;
-  logic       op_vread;
-  logic [2:0] argument;
-  logic [3:0] cal_shift;
-
-  alder_lane_decoder u_decoder (
-    .clk           (clk),
-    .flush         (flush),
-    .cmd_valid     (cmd_valid),
-    .cmd_op        (cmd_op),
-    .cmd_arg       (cmd_arg[2:0]),
-    .cmd_cal_shift (cmd_cal_shift),
-    .accept        (command_accept),
-    .pending       (command_pending),
-    .freeze        (op_freeze),
-    .ident         (op_ident),
-    .pass1         (op_pass1),
-    .pass2         (op_pass2),
-    .norm          (op_norm),
-    .dump          (op_dump),
-    .vread         (op_vread),
-    .argument      (argument),
-    .cal_shift     (cal_shift)
-  );
-
-  // lane control
-  logic               control_active;
-  logic               control_owner;
-  logic [1:0]         control_read_row;
-  logic [3:0]         control_read_slot;
-  logic               control_issue_rotate;
-  logic               control_issue_gamma;
-  logic [31:0]        control_issue_r;
-  logic [31:0]        control_issue_x;
-  logic               control_issue_last;
-  logic               control_coef_load;
-  logic signed [17:0] control_coef_c;
-  logic signed [17:0] control_coef_s;
-  logic signed [17:0] control_coef_q;
-  logic               control_reserve;
-  logic               control_push;
-  logic [31:0]        control_data;
-  logic [2:0]         control_kind;
-  logic [3:0]         control_row;
-  logic               control_first;
-  logic               control_last;
-  logic               control_write_a;
-  logic               control_write_b;
-  logic               control_write_half_a;
-  logic               control_write_half_b;
-  logic [31:0]        control_write_data_a;
-  logic [31:0]        control_write_data_b;
-  logic               control_done;
-  logic               control_skip;
-  logic               control_saturated;
-  logic               control_zero_diagonal;
-  logic [16:0]        stored_inv [4];
-  logic [4:0]         stored_shift [4];
-  logic               recip_start;
-  logic [14:0]        recip_value;
-  logic               norm_clear;
-  logic               norm_en_a;
-  logic [31:0]        norm_word_a;
-  logic               norm_en_b;
-  logic [31:0]        norm_word_b;
-  logic               form_start;
-  logic               gamma_clear;
-  logic               read_a;
-  logic               read_b;
-  logic               read_half_a;
-  logic               read_half_b;
-  logic               write_final;
-
-  alder_lane_control #(
-    .MULTIPLIERS (MULTIPLIERS)
-  ) u_control (
-    .clk              (clk),
-    .flush            (flush),
-    .lane_id          (lane_id),
-    .active           (control_active),
-    .owner            (control_owner),
-    .pending          (command_pending),
-    .freeze           (op_freeze),
-    .ident            (op_ident),
-    .pass1            (op_pass1),
-    .pass2            (op_pass2),
-    .norm             (op_norm),
-    .dump             (op_dump),
-    .vread            (op_vread),
-    .argument         (argument),
-    .accept           (command_accept),
-    .scheduler_busy   (scheduler_busy),
-    .rotator_idle     (rotator_idle),
-    .rotator_ready    (rotator_ready),
-    .read_row         (control_read_row),
-    .read_slot        (control_read_slot),
-    .read_data        (read_data),
-    .diagonal         (diagonal),
-    .diag_busy        (diag_busy),
-    .recip_start      (recip_start),
-    .recip_value      (recip_value),
-    .recip_valid      (recip_valid),
-    .recip_inv        (recip_inv),
-    .recip_shift      (recip_shift),
-    .recip_zero       (recip_zero),
-    .stored_inv       (stored_inv),
-    .stored_shift     (stored_shift),
-    .norm_clear       (norm_clear),
-    .norm_en_a        (norm_en_a),
-    .norm_word_a      (norm_word_a),
-    .norm_en_b        (norm_en_b),
-    .norm_word_b      (norm_word_b),
-    .norm_alpha       (norm_alpha),
-    .norm_beta        (norm_beta),
-    .form_start       (form_start),
-    .form_valid       (form_valid),
-    .form_skip        (form_skip),
-    .form_c           (form_c),
-    .form_ui          (form_ui),
-    .form_uq          (form_uq),
-    .gamma_clear      (gamma_clear),
-    .issue_rotate     (control_issue_rotate),
-    .issue_gamma      (control_issue_gamma),
-    .issue_r          (control_issue_r),
-    .issue_x          (control_issue_x),
-    .issue_last       (control_issue_last),
-    .coef_load        (control_coef_load),
-    .coef_c           (control_coef_c),
-    .coef_s           (control_coef_s),
-    .coef_q           (control_coef_q),
-    .inner_valid      (inner_valid),
-    .inner_last       (inner_last),
-    .result_valid     (result_valid),
-    .result_command   (result_command),
-    .result_last      (result_last),
-    .result_r         (result_r),
-    .result_x         (result_x),
-    .result_saturated (result_saturated),
-    .read_a           (read_a),
-    .read_b           (read_b),
-    .read_half_a      (read_half_a),
-    .read_half_b      (read_half_b),
-    .write_a          (control_write_a),
-    .write_b          (control_write_b),
-    .write_half_a     (control_write_half_a),
-    .write_half_b     (control_write_half_b),
-    .write_data_a     (control_write_data_a),
-    .write_data_b     (control_write_data_b),
-    .write_final      (write_final),
-    .arrive_a         (arrive_a),
-    .arrive_b         (arrive_b),
-    .data_a           (data_a),
-    .data_b           (data_b),
-    .final_written    (final_written),
-    .own_space        (own_space),
-    .own_reserve      (control_reserve),
-    .own_push         (control_push),
-    .own_data         (control_data),
-    .own_kind         (control_kind),
-    .own_row          (control_row),
-    .own_first        (control_first),
-    .own_last         (control_last),
-    .own_end          (own_end),
-    .end_sent         (end_sent),
-    .done             (control_done),
-    .skip             (control_skip),
-    .saturated        (control_saturated),
-    .zero_diagonal    (control_zero_diagonal)
-  );
-
-  // row scheduler
-  logic               packet_pop;
-  logic               scheduler_busy;
-  logic               scheduler_reserve;
-  logic               scheduler_push;
-  logic [31:0]        scheduler_data;
-  logic [2:0]         scheduler_kind;
-  logic [3:0]         scheduler_row;
-  logic               scheduler_first;
-  logic               scheduler_last;
-  logic [1:0]         scheduler_read_row;
-  logic [3:0]         scheduler_read_slot;
-  logic               row_write;
-  logic [1:0]         row_write_row;
-  logic [3:0]         row_write_slot;
-  logic [31:0]        row_write_data;
-  logic               diagonal_write;
-  logic [1:0]         diagonal_row;
-  logic [14:0]        diagonal_value;
-  logic               qr_start;
-  logic [14:0]        qr_r;
-  logic signed [15:0] qr_ai;
-  logic signed [15:0] qr_aq;
-  logic               scheduler_issue_rotate;
-  logic               issue_scale;
-  logic               issue_whiten;
-  logic [31:0]        scheduler_issue_r;
-  logic [31:0]        scheduler_issue_x;
-  logic [5:0]         issue_shift;
-  logic [3:0]         issue_row;
-  logic [3:0]         issue_column;
-  logic               scheduler_coef_load;
-  logic signed [17:0] scheduler_coef_c;
-  logic signed [17:0] scheduler_coef_s;
-  logic signed [17:0] scheduler_coef_q;
-  logic               bank_write_a;
-  logic               bank_write_b;
-  logic               bank_write_half;
-  logic [31:0]        bank_write_data;
-  logic               scheduler_saturated;
-
-  alder_lane_scheduler u_scheduler (
-    .clk                (clk),
-    .flush              (flush),
-    .hold               (command_pending || control_active),
-    .busy               (scheduler_busy),
-    .packet_valid       (packet_valid),
-    .packet_data        (packet_data),
-    .packet_calibration (packet_calibration),
-    .packet_row         (packet_row),
-    .packet_first       (packet_first),
-    .packet_last        (packet_last),
-    .packet_pop         (packet_pop),
-    .read_row           (scheduler_read_row),
-    .read_slot          (scheduler_read_slot),
-    .read_data          (read_data),
-    .diagonal           (diagonal),
-    .write_enable       (row_write),
-    .write_row          (row_write_row),
-    .write_slot         (row_write_slot),
-    .write_data         (row_write_data),
-    .diagonal_write     (diagonal_write),
-    .diagonal_row       (diagonal_row),
-    .diagonal_value     (diagonal_value),
-    .diag_busy          (diag_busy),
-    .qr_start           (qr_start),
-    .qr_r               (qr_r),
-    .qr_ai              (qr_ai),
-    .qr_aq              (qr_aq),
-    .qr_valid           (qr_valid),
-    .qr_identity        (qr_identity),
-    .qr_c               (qr_c),
-    .qr_si              (qr_si),
-    .qr_sq              (qr_sq),
-    .qr_rho             (qr_rho),
-    .qr_saturated       (qr_saturated),
-    .recip_inv          (stored_inv),
-    .recip_shift        (stored_shift),
-    .cal_shift          (cal_shift),
-    .rotator_ready      (rotator_ready),
-    .issue_rotate       (scheduler_issue_rotate),
-    .issue_scale        (issue_scale),
-    .issue_whiten       (issue_whiten),
-    .issue_r            (scheduler_issue_r),
-    .issue_x            (scheduler_issue_x),
-    .issue_shift        (issue_shift),
-    .issue_row          (issue_row),
-    .issue_column       (issue_column),
-    .coef_load          (scheduler_coef_load),
-    .coef_c             (scheduler_coef_c),
-    .coef_s             (scheduler_coef_s),
-    .coef_q             (scheduler_coef_q),
-    .result_valid       (result_valid),
-    .result_rotate      (result_rotate),
-    .result_scale       (result_scale),
-    .result_whiten      (result_whiten),
-    .result_command     (result_command),
-    .result_row         (result_row),
-    .result_column      (result_column),
-    .result_r           (result_r),
-    .result_x           (result_x),
-    .result_saturated   (result_saturated),
-    .own_space          (own_space),
-    .own_reserve        (scheduler_reserve),
-    .own_push           (scheduler_push),
-    .own_data           (scheduler_data),
-    .own_kind           (scheduler_kind),
-    .own_row            (scheduler_row),
-    .own_first          (scheduler_first),
-    .own_last           (scheduler_last),
-    .bank_write_a       (bank_write_a),
-    .bank_write_b       (bank_write_b),
-    .bank_write_half    (bank_write_half),
-    .bank_write_data    (bank_write_data),
-    .saturated          (scheduler_saturated)
-  );
-
-  // own FIFO sources, as in alder_lane
-  assign own_reserve = scheduler_reserve || control_reserve;
-  assign own_push = scheduler_push || control_push;
-  assign own_data = control_owner ? control_data : scheduler_data;
-  assign own_kind = control_owner ? control_kind : scheduler_kind;
-  assign own_row = control_owner ? control_row : scheduler_row;
-  assign own_first = control_owner ? control_first : scheduler_first;
-  assign own_last = control_owner ? control_last : scheduler_last;
-
-  // rotator, with its sources as in alder_lane
-  logic signed [34:0] inner_i;
-  logic signed [34:0] inner_q;
-  logic rotator_idle;
-  logic rotator_ready;
-  logic inner_valid;
-  logic inner_last;
-  logic result_valid;
-  logic result_rotate;
-  logic result_scale;
-  logic result_whiten;
-  logic result_command;
-  logic [3:0] result_row;
-  logic [3:0] result_column;
-  logic result_last;
-  logic [31:0] result_r;
-  logic [31:0] result_x;
-  logic result_saturated;
-
-  alder_lane_rotator #(
-    .MULTIPLIERS (MULTIPLIERS)
-  ) u_rotator (
-    .clk              (clk),
-    .flush            (flush),
-    .issue_rotate     (scheduler_issue_rotate || control_issue_rotate),
-    .issue_scale      (issue_scale),
-    .issue_whiten     (issue_whiten),
-    .issue_gamma      (control_issue_gamma),
-    .issue_r          (control_active ? control_issue_r : scheduler_issue_r),
-    .issue_x          (control_active ? control_issue_x : scheduler_issue_x),
-    .issue_shift      (issue_shift),
-    .issue_command    (control_active),
-    .issue_row        (issue_row),
-    .issue_column     (issue_column),
-    .issue_last       (control_issue_last),
-    .ready            (rotator_ready),
-    .idle             (rotator_idle),
-    .coef_load        (scheduler_coef_load || control_coef_load),
-    .coef_c           (control_active ? control_coef_c : scheduler_coef_c),
-    .coef_s           (control_active ? control_coef_s : scheduler_coef_s),
-    .coef_q           (control_active ? control_coef_q : scheduler_coef_q),
-    .inner_valid      (inner_valid),
-    .inner_last       (inner_last),
-    .inner_i          (inner_i),
-    .inner_q          (inner_q),
-    .result_valid     (result_valid),
-    .result_rotate    (result_rotate),
-    .result_scale     (result_scale),
-    .result_whiten    (result_whiten),
-    .result_command   (result_command),
-    .result_row       (result_row),
-    .result_column    (result_column),
-    .result_last      (result_last),
-    .result_r         (result_r),
-    .result_x         (result_x),
-    .result_saturated (result_saturated)
-  );
-
-  // sts_done as the lane registers it
-  logic sts_done;
-
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      sts_done <= 1'b0;
-    end else begin
-      sts_done <= control_done;
-    end
-  end
-
-  // the rules of port_watch and element_watch since the last flush
-  logic element_in;
-  logic token_in;
-  logic element_out;
-  logic token_out;
-
-  assign element_in = ring_in_valid && ring_in_kind[2:1] == 2'b00;
-  assign token_in = ring_in_valid && (ring_in_kind == 3'd2 || (ring_in_kind[2:1] == 2'b00 && ring_in_last));
-  assign element_out = ring_out_valid && ring_out_kind[2:1] == 2'b00;
-  assign token_out = ring_out_valid && (ring_out_kind == 3'd2 || (ring_out_kind[2:1] == 2'b00 && ring_out_last));
-
-  logic [4:0] held;
-  logic [4:0] noise_held;
-  logic [1:0] out_held;
-  logic       outstanding;
-  logic [2:0] tokens;
-  logic       open_in;
-  logic [4:0] in_words;
-  logic [4:0] out_words;
-  logic [3:0] open_row;
-  logic [4:0] words_now;
-  logic       shaped;
-  logic       legal;
-  logic       legal_before = 1'b0;
-
-  // Packet shape: a packet of row r has 16 - r words of one row, first and
-  // last flagged.
-  assign words_now = open_in ? in_words + 5'd1 : 5'd1;
-  assign shaped = !element_in
-               || (ring_in_first == !open_in
-                   && (!open_in || ring_in_row == open_row)
-                   && ring_in_last == (words_now == 5'd16 - 5'(ring_in_row)));
-
-  assign legal = flush || (legal_before
-                           && shaped
-                           && (!token_in || tokens < 3'd3)
-                           && (!ring_in_valid || held < 5'd16)
-                           && (!element_in || !(outstanding || cmd_valid))
-                           && (!ring_out_credit || out_held != 2'd0)
-                           && (!cmd_valid || (!outstanding && noise_held == 5'd0 && cmd_op >= 4'd1 && cmd_op <= 4'd7)));
-
-  always_ff @(posedge clk) begin
-    legal_before <= legal;
-    if (flush) begin
-      held <= '0;
-      noise_held <= '0;
-      out_held <= '0;
-      outstanding <= 1'b0;
-      tokens <= '0;
-      open_in <= 1'b0;
-      in_words <= '0;
-      out_words <= '0;
-    end else begin
-      held <= held + 5'(ring_in_valid) - 5'(ring_in_credit);
-      if (element_in) begin
-        noise_held <= held + 5'd1 - 5'(ring_in_credit);
-      end else if (ring_in_credit && noise_held != 5'd0) begin
-        noise_held <= noise_held - 5'd1;
-      end
-      out_held <= out_held + 2'(ring_out_valid) - 2'(ring_out_credit);
-      if (cmd_valid) begin
-        outstanding <= 1'b1;
-      end else if (sts_done) begin
-        outstanding <= 1'b0;
-      end
-      tokens <= tokens + 3'(token_in) - 3'(token_out);
-      if (element_in) begin
-        open_row <= ring_in_row;
-        open_in <= !ring_in_last;
-        in_words <= ring_in_last ? 5'd0 : open_in ? in_words + 5'd1 : 5'd1;
-      end
-      if (element_out) begin
-        out_words <= ring_out_last ? 5'd0 : out_words + 5'd1;
-      end
-    end
-  end
-
-  // the second part of the lane's side in element_watch
-  assign bad = legal && !flush && !((!token_out || tokens != 3'd0)
-                                    && (!element_out || tokens != 3'd0 || (open_in && out_words + 5'd2 <= in_words))
-                                    && (!ring_out_valid || out_words == 5'd0 || element_out)
-                                    && (!element_out || ring_out_last || out_words < 5'd14)
-                                    && (tokens != 3'd0 || open_in || noise_held == 5'd0));
 
 endmodule
