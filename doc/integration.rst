@@ -292,7 +292,11 @@ stayed in the netlist with constant nets, which placement did not time and
 repair did not buffer (6.24 ns of slew at ss in record 12). With ``ABC_AREA = 1`` for the whole lane the netlist
 held 56,846 cells, over the ceiling of 51,000, and with ``ABC_AREA = 0`` for
 the whole lane the diagonal cell's root missed 12.2 ns by 4.0 ns after
-placement. The top uses ``ABC_AREA = 1``.
+placement. The top uses ``ABC_AREA = 1``. Since record 19 the lane's
+sign-off configuration lists the scheduler's state and the two FIFOs'
+counts and read pointers under ``[[retimed]]``. The rtl check paired no
+register of that build's netlist with them while it proved every output
+equal to the RTL, and with them listed it proves every register too.
 
 Every flop takes its scan twin before the core is sized. After global
 placement ``flow/scan.tcl`` stitches two chains a level between the RTL's
@@ -507,7 +511,7 @@ exactly only at one thread count.
 6.3 Clock insertion and flat timing
 -----------------------------------
 
-The clock insertion of run record 18, read flat on the sign-off outputs of
+The clock insertion of run record 19, read flat on the sign-off outputs of
 the closing ``make signoff`` (``flow/run_flat.sh insertion``), is listed
 below in ns, worst of each group. The top's own figures and the banks'
 rest on the SRAM's typical-only model and are estimates.
@@ -515,16 +519,16 @@ rest on the SRAM's typical-only model and are estimates.
 =============================== ========= ========= =========
 Clock pins                      ss        tt        ff
 =============================== ========= ========= =========
-``u_lane0/clk`` to ``u_lane3``  1.33-2.29 0.76-1.29 0.52-0.85
-SRAM ``clk0`` and ``clk1``      4.76      2.72      1.81
-Top flip-flops                  4.75      2.69      1.78
-Lane 0 flip-flops               4.77      2.60      1.71
-Lane 3 flip-flops               5.72      3.13      2.04
+``u_lane0/clk`` to ``u_lane3``  1.35-2.21 0.77-1.26 0.52-0.83
+SRAM ``clk0`` and ``clk1``      4.67      2.67      1.78
+Top flip-flops                  4.71      2.68      1.79
+Lane 0 flip-flops               4.95      2.72      1.80
+Lane 3 flip-flops               5.76      3.18      2.08
 =============================== ========= ========= =========
 
 The four lane clock chains are not balanced: lane 3's pin is reached about
-0.95 ns after lane 0's at ss.
+0.81 ns after lane 0's at ss.
 
 Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
-shift at every corner (record 18). In func, setup read +0.029 ns at ss
-(the lane's own path) and hold +0.029 ns at ff and +0.030 ns at tt.
+shift at every corner (record 19). In func, setup read +0.051 ns at ss
+(the lane's own path) and hold +0.025 ns at ff and +0.070 ns at tt.

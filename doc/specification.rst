@@ -554,4 +554,14 @@ Packed factor registers   The diagonal cell's three-entry operand and factor
                           netlist named two entries as one 36-bit word and the
                           RTL equivalence check of record 12 paired 134
                           registers wrongly. The logic is unchanged.
+First entry column        The row scheduler sets a packet's first entry column
+                          while it waits for the rotation's coefficients. Before,
+                          a first entry that missed the coefficient cycle (no word
+                          at the input, or no place in the own FIFO while the next
+                          stage held back the lane's credits) took the column left
+                          by the packet before. The lane unit bench with 80% of
+                          the output credits held back failed the scheduler's
+                          packet assertion on every lane, and the lane proof of
+                          the ring's rules could not hold. Both levels were built
+                          again (record 19).
 ========================= ==========================================================

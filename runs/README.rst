@@ -60,6 +60,9 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 18b    alder_cce    detailed route  -0.316     -0.316     +0.028 0        n/r   not kept               18_closing
 18c    alder_cce    ECO (antennas)  -0.331     -0.331     +0.029 0        n/r   not kept               18_closing
 18d    alder_cce    sign-off        +0.288     0          +0.029 0        0     297,269 own cells      18_closing
+19a    alder_lane   sign-off        +0.051     0          +0.025 0        0     409,593 (55%)          19_closing
+19b    alder_cce    detailed route  -0.135     -0.135     +0.047 0        n/r   not kept               19_closing
+19c    alder_cce    sign-off        +0.589     0          +0.047 0        0     295,513 own cells      19_closing
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -93,3 +96,9 @@ Runs 18a to 18d come from one ``make signoff`` from an empty ``build/`` at
 432bb4b, the build of release 1.0. Runs 18b and 18c are the flow's own
 extraction with the kit's rule sets, with the same worst path as 15c. Run
 18d's setup and hold rest on the SRAM's typical-only model.
+Runs 19a to 19c come from one ``make signoff`` from an empty ``build/`` at
+0aeb01e, whose lane failed only the rtl check, and the sign-off runs of
+``make signoff`` again at 3754f85 on the same build, the build of release
+1.1. Run 19b is the flow's own extraction with the kit's rule sets, with the
+same worst path as 15c, and the top's ECO stage read the same. Run 19c's
+setup and hold rest on the SRAM's typical-only model.

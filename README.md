@@ -9,38 +9,47 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed top, run record 18](doc/figures/alder_cce_final_18.png)
+![Routed top, run record 19](doc/figures/alder_cce_final_19.png)
 
-**Release 1.0** is the build of commit 432bb4b. Both levels are **signed
+**Release 1.1** is the build of commit 3754f85. Both levels are **signed
 off**: the lane `alder_lane` and the top `alder_cce` are SIGNOFF PASS, and
 the release runs (`signoff run --release`) of both pass. The figures below
-come from one `make signoff` from an empty `build/` in a clone of that
-commit, run record 18 (`runs/18_closing.rst`). Later commits change
-documents only.
+come from run record 19 (`runs/19_closing.rst`): one `make signoff` from an
+empty `build/` in a clone of commit 0aeb01e, whose lane failed only the rtl
+check, then `make signoff` again in that clone at 3754f85, which changes
+only the lane's sign-off configuration, so that every stage was up to date
+and only the sign-off runs and the project's checks ran again. Later
+commits change documents and tests only.
+
+Release 1.0 (commit 432bb4b, run record 18) has a fault that release 1.1
+fixes: a lane whose output credits are held back can give a packet's
+first entry a stale column (run record 19). No run of the top's bench
+reaches it, and whether the top's own traffic can hold a lane's credits
+back that long was not analysed.
 
 ## Targets and results
 
 Figures that rest on the SRAM's typical-only model are marked as
-estimates. "Sign-off" is the machine's `signoff run` of run record 18.
+estimates. "Sign-off" is the machine's `signoff run` of run record 19.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Noise vector rate (sample_cycles) | at most 170 cycles | 163.4 | bench `test=workload`, sign-off runs/18 |
-| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/18 |
+| Noise vector rate (sample_cycles) | at most 170 cycles | 163.4 | bench `test=workload`, sign-off runs/19 |
+| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/19 |
 | Diagonal cell latency | at most 12 cycles | 12, asserted | `tests/unit/run_diag.sh` |
-| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs | `tests/bank_latency`, runs/18 |
-| Control outputs after reset (four-state) | none unknown | none unknown | `tests/reset_xcheck`, runs/18 |
-| Coverage, lines / branches | at least 90% / 90% | lane 99.6% / 98.5%, top 99.6% / 98.7% | sign-off coverage, runs/18 |
-| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,128 | synthesis, runs/18, specification 10.4 |
-| Top's own cells | estimate 14,000; ceiling 42,000 | 21,757 | synthesis, runs/18, specification 10.4 |
-| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, sign-off goals runs/18 |
+| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs | `tests/bank_latency`, runs/19 |
+| Control outputs after reset (four-state) | none unknown | none unknown | `tests/reset_xcheck`, runs/19 |
+| Coverage, lines / branches | at least 90% / 90% | lane 99.6% / 98.5%, top 99.6% / 98.7% | sign-off coverage, runs/19 |
+| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,144 | synthesis, runs/19, specification 10.4 |
+| Top's own cells | estimate 14,000; ceiling 42,000 | 21,757 | synthesis, runs/19, specification 10.4 |
+| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, sign-off goals runs/19 |
 | Layers | lane met1 to met4, top met1 to met5 | as planned | floorplan check, CI |
-| Lane setup / hold | 0 / 0 | +0.029 ns at ss / +0.064 ns at ff | sign-off, runs/18 |
-| Top setup / hold | 0 / 0 | +0.288 ns at ss / +0.029 ns at ff (estimate) | sign-off, runs/18 |
-| Flat setup / hold | 0 / 0 | +0.029 ns at ss / +0.029 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/18 |
-| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.722 ns at ss (lane 3 flops), 3.127 ns at tt, 2.042 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/18 |
-| IR drop | at most 1.5% | 0.013% (lane), 0.043% (top, estimate) | sign-off, runs/18 |
-| Scan chains | ten, shift without error | PASS on the final netlists | `tests/scan`, runs/18 |
+| Lane setup / hold | 0 / 0 | +0.051 ns at ss / +0.025 ns at ff | sign-off, runs/19 |
+| Top setup / hold | 0 / 0 | +0.589 ns at ss / +0.047 ns at ff (estimate) | sign-off, runs/19 |
+| Flat setup / hold | 0 / 0 | +0.051 ns at ss / +0.025 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/19 |
+| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.759 ns at ss (lane 3 flops), 3.175 ns at tt, 2.083 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/19 |
+| IR drop | at most 1.5% | 0.011% (lane), 0.043% (top, estimate) | sign-off, runs/19 |
+| Scan chains | ten, shift without error | PASS on the final netlists | `tests/scan`, runs/19 |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
 14,000 in the top. Nothing was padded or cut. The specification, section
@@ -56,38 +65,36 @@ Closed:
 - Bit-exact reference model with its checks, and the generated cases.
 - Full RTL of both levels and a top-level testbench written from the
   specification. The RTL changes after freeze are listed with their reasons
-  in the specification, section 11.
+  in the specification, section 11, the last being the row scheduler's
+  first entry column (run record 19).
 - The lane: every sign-off check passes, and its release run passes
-  (runs/18).
+  (runs/19). Its sign-off lists the scheduler's state and the FIFOs' counts
+  and read pointers under `[[retimed]]`, since the rtl check paired no
+  register of the rebuilt netlist with them, and with them listed it
+  proves every register and output equal to the RTL.
 - The top: every sign-off check passes, and its release run passes
-  (runs/18). Its last two misses were closed in records 17 and 18: the
-  global router had left a clock branch 1,067 um on met2, and the
-  global-route stage now puts repeater chains on clock branches over
-  0.6 ns, each chain in place of the branch's buffer.
+  (runs/19).
 - Mutants pass at both levels (lane and top in CI). The top's control
-  figure stands on its bar of 14 of 20. Of its six survivors, 99, 101, 105
-  and 109 are proved equivalent at the ports, and 96 is too, but for a
-  power-up value of the reset pipeline that the proofs do not cover
-  (`tests/mutants/prove.py`, run record 14).
+  figure stands on its bar of 14 of 20. Of its six survivors, 95, 99, 101,
+  105 and 109 are proved unobservable at the ports, and 96 is too, but for
+  a power-up value of the reset pipeline that the proofs do not cover
+  (`tests/mutants/prove.py`, run record 14, Tests, section 4.5). Survivor
+  95's proof rests on a chain of proofs of the ring's rules and the lanes'
+  side of them, with the wiring steps that Tests, section 4.5, lists read
+  from the RTL.
 - Coverage, the rtl equivalence and the gate-level runs of the synthesized
-  and final netlists pass at both levels (sign-off, runs/18).
+  and final netlists pass at both levels (sign-off, runs/19).
 - Flat timing across both levels in func and shift at ss, tt and ff, clock
   insertion within 6.0 ns at every flop and macro clock pin, the scan shift
   simulation, the bank read latency and the four-state reset simulation,
-  all in the closing run (runs/18).
+  all in the closing run (runs/19).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at three
   corners, netlists and SDCs of both levels (integration notes, section 6).
 
 Open:
-- Survivor 95 of the top's mutants: the scheduler and the lane are proved
-  to keep it unobservable given the ring's rules at the lane's ports (run
-  record 14, section 6). Those rules are now proved on the top's side in
-  windows from each lane flush (`tests/mutants/prove.py`, Tests, section
-  4.5), given the lane's side of the element rules. That side
-  (`lane_elements`) was undecided after 600 s, and the packet shape rule
-  it assumes has no proof.
 - The four lane clock chains are not balanced (lane 3's clock pin about
-  0.95 ns after lane 0's at ss).
+  0.81 ns after lane 0's at ss), which leaves 0.24 ns of the 6.0 ns
+  insertion limit.
 
 ## Use
 
@@ -101,10 +108,11 @@ the sky130A kit in `$PDK_ROOT`.
 | `make test` | the continuous integration: model and unit checks, the sign-off function checks (bench, mutants, coverage) at both levels, the lane's placement with the floorplan check and its fault test, and early sign-off runs of both levels |
 | `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; the lane takes its routed database (`LANE_FINAL_SOURCE=eco` takes its timing ECO stage) and the top its antenna ECO stage (`TOP_FINAL_SOURCE=route` takes the routed one) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on both levels (the lane's while the top is built), the scan shift, bank latency and reset simulations, flat timing and the insertion report; 2 h 18 min in run records 17 and 18 |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on both levels (the lane's while the top is built), the scan shift, bank latency and reset simulations, flat timing and the insertion report; 2 h 20 min in run record 19 |
 | `make pictures` | routed layout pictures of both final databases under `build/pictures/` |
 | `tb/run_bench.sh` | the testbench's ten runs, with a table of times |
-| `python3 tests/mutants/prove.py` | the equivalence proofs of the top's control survivors and the ring's rules at the lanes' ports |
+| `python3 tests/mutants/prove.py` | the equivalence proofs of the top's control survivors, the ring's rules at the lanes' ports and the lanes' side of them |
+| `tests/unit/run_lane.sh` | the lane unit bench, each lane with its output credits on time and held back |
 | `flow/run_flat.sh timing`, `flow/run_flat.sh insertion` | flat timing and clock insertion of both levels from their sign-off outputs |
 
 The flow runs at six threads for the lane and eight for the top, fixed in
