@@ -169,7 +169,7 @@ place-top: floorplan-top
 	$(call stage,alder_cce,place,flow/place.tcl,flow/scan.tcl $(TOP_SDC) $(TOP)/pdn.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 cts-top: place-top
-	$(call stage,alder_cce,cts,flow/cts.tcl,flow/alder_cce/sram_buffers.tcl $(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))
+	$(call stage,alder_cce,cts,flow/cts.tcl,flow/alder_cce/sram_buffers.tcl flow/alder_cce/sram_clocks.tcl $(TOP_SDC) $(TOP)/place.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
 groute-top: cts-top
 	$(call route,alder_cce,global,$(TOP_SDC) $(TOP)/cts.odb $(TOP_VIEWS) $(LANE_VIEWS))

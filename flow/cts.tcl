@@ -602,8 +602,20 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 # 2.062 ns. The balanced tree brought all four to 2.298 to 2.339 ns from the
 # port at the band's west end, and to 1.817 to 1.836 ns from its east end,
 # above the lanes' pins, where the 1,249 um trunk needs no repeater.
+# From the west end the trunk to the pins' midpoint is over 1,300 um, and at
+# that spacing it got one repeater; each clkbuf_16 stage on these wires takes
+# 0.5 to 0.65 ns at ss, so one stage over the whole trunk, at 2,600 um, gave
+# the pins 0.26 ns less in a trial of run record 21 at global route, with
+# their slew under 0.46 ns. A single buffer driving all four pins along one
+# spine from the midpoint gave 1.84 to 2.24 ns and up to 1.2 ns of slew at
+# the spine's ends, so the pins keep their matched forks.
 if {[llength $early_blocks]} {
-  attach_block_clocks $detached $clock_root $root_buffer 1300.0
+  attach_block_clocks $detached $clock_root $root_buffer 2600.0
+}
+
+# A level's own edits of the built tree, legalized with it below
+foreach hook [env_list CTS_POST_TREE_TCL] {
+  source $hook
 }
 
 # The builder treats a block's root gate as a macro sink, and put two

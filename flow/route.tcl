@@ -83,7 +83,12 @@ proc is_clock_buffer {inst} {
 
 # Nets inside a clock tree, from one clock buffer to others, whose slowest
 # load reads a slew over limit ns. The chains that the clock stage builds on
-# purpose (the blocks' early clocks and the port's delay chain) are left out.
+# purpose (the blocks' early clocks and the port's delay chain) are left out,
+# and so is the net of the root buffer beside the clock port (clock_root):
+# a chain there starts from the port's own net, and in a trial of run record
+# 21 (root net at 0.603 ns) its first repeater stood 435 um from the port,
+# whose net then slowed the lanes' trunk by 0.2 ns and the register tree by
+# 0.3 ns at global route.
 proc slow_clock_branches {limit} {
   set result {}
   foreach net [[ord::get_db_block] getNets] {
@@ -103,7 +108,7 @@ proc slow_clock_branches {limit} {
       continue
     }
     set name [[$driver getInst] getName]
-    if {[string match early_clock_* $name] || [string match delaybuf_* $name]} {
+    if {[string match early_clock_* $name] || [string match delaybuf_* $name] || $name eq "clock_root"} {
       continue
     }
     set worst 0.0

@@ -124,5 +124,8 @@ export SCAN_TAIL   = scan_tail\[%d\]*
 # each lane's own tree takes about 3.5 ns at ss.
 export CTS_EARLY_BLOCK = alder_lane
 
-# A buffer beside each SRAM read-port data pin, placed before the tree
-export CTS_PRE_TCL = $(PROJECT)/flow/alder_cce/sram_buffers.tcl
+# A buffer beside each SRAM read-port data pin, placed before the tree, and
+# the SRAM clock pins off the clock net while the tree is built; then each
+# SRAM clock pin gets a buffer of its own beside a register tree leaf.
+export CTS_PRE_TCL       = $(PROJECT)/flow/alder_cce/sram_buffers.tcl $(PROJECT)/flow/alder_cce/sram_clocks.tcl
+export CTS_POST_TREE_TCL = $(PROJECT)/flow/alder_cce/sram_clocks.tcl
