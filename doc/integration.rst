@@ -319,15 +319,37 @@ and repaired with func.
 
 At the top, the lanes' clock pins leave the clock net before the tree is
 built, since the tree builder balanced them with the registers and ignored
-the lanes' own trees. A ``clkbuf_16`` beside the clock port drives the
-tree of the registers and banks. Each lane has a chain of ``clkbuf_16``
-stages of its own, whose first buffer stands beside that root on the port's
-own net, so that the chains do not wait for the loaded root. Every chain has
-as many stages as the longest at 1300 um a stage at most, two at this
-outline, which brings the four lanes' clock pins within 0.63 ns of each
-other at ss (1.17 to 1.80 ns after detailed routing, flow extraction, run
-record 12; record 10's chains from the root at 800 um reached them at 1.63
-to 3.21 ns).
+the lanes' own trees. A ``clkbuf_16`` beside the clock port (``clock_root``)
+drives the tree of the registers. The lane pins are fed from one balanced
+tree of ``clkbuf_16`` (``attach_block_clocks`` in ``flow/cts.tcl``, which
+finds the pins by query): its first buffer stands beside the root on the
+port's own net, so that the lanes do not wait for the loaded root, and one
+stage drives the trunk to the middle of the column of lane pins. There a
+buffer pair forks to the middle of each half, and a pair there drives each
+pin, so every pin has the same wire length and the same buffers. Record 19's
+chains of their own, one a lane, reached the pins 0.81 ns apart at ss. With
+the balanced tree and a repeater on the trunk (record 20) they arrived
+within 0.072 ns, at 2.25 to 2.32 ns. Each ``clkbuf_16`` stage on these
+wires takes 0.5 to 0.65 ns at ss, so the trunk is one stage since record
+21, which brought the pins 0.31 ns earlier at global route in a trial. A
+single buffer driving all four pins along one spine from the middle read
+1.84 to 2.24 ns, with up to 1.2 ns of slew at the spine's ends, in the same
+trials.
+
+The SRAM clock pins leave the clock net as well while the tree is built,
+and afterwards each gets a ``clkbuf_4`` beside it, whose input joins the
+input net of the register tree's nearest leaf buffer
+(``flow/alder_cce/sram_clocks.tcl``). Left to the tree builder, the 16 pins
+went to a macro tree whose four leaves each drove pins up to 1,200 um apart
+over the banks on met5. Each such wire ends on a pin of 0.0069 pF with an
+antenna gate area of 0.06 um2 in the run-time LEF, and in record 20 the
+antenna repair put 171 diodes on one of them, which slowed two bank clock
+pins over the 1.0 ns slew limit and moved bank 1's clock late enough to fail
+hold from its write data. Buffers placed at the pins before the tree did not
+help, since the builder took their inputs as macro sinks and again strung
+each leaf across four banks. With the pin buffers the bank clock pins read
+0.11 ns of slew at ss at global route, and the banks are clocked within the
+spread of the top's registers.
 
 In the lane, the tree builder takes the root gate for a macro sink. The two
 buffers that it puts between the clock port and the gate, and the one
@@ -375,7 +397,10 @@ and a branch over 0.6 ns gets repeaters: its loads farther than 500 um from
 the driver are grouped by direction, and each group gets a chain of
 ``clkbuf_16`` at most 500 um apart, routed before the stage's repair. The
 chain starts from the branch buffer's input and takes the buffer's place
-for its group, and a buffer left without loads is removed (record 18).
+for its group, and a buffer left without loads is removed (record 18). The
+net of ``clock_root`` is left out: a chain there starts on the clock port's
+own net, and in a trial of record 21 its first repeater, 435 um from the
+port, slowed the lanes' trunk by 0.2 ns and the register tree by 0.3 ns.
 With the chain after the buffer instead, as built in record 17, the slowest branch's
 registers arrived 0.603 ns after the mean at sign-off, against 0.5. The
 lane has no branch over 0.6 ns. The top's global route keeps 0.1 ns of

@@ -490,7 +490,8 @@ The top's port budgets are the requirement's: 4.9 ns on the west port,
 The clock enters on the north edge above the band's west end. A trunk from
 it runs to the middle of the column of lane clock pins, where a balanced
 tree of buffer pairs feeds the four pins with equal wire length and equal
-buffers. Clock insertion must stay
+buffers. Each SRAM clock pin has a clock buffer of its own beside it, fed
+from beside the nearest leaf of the top's register tree. Clock insertion must stay
 within 6.0 ns at every flip-flop and macro clock pin of both levels, at
 every corner.
 
