@@ -577,6 +577,28 @@ Lane 0 flip-flops               5.64      3.14      2.09
 Lane 3 flip-flops               5.59      3.11      2.08
 =============================== ========= ========= =========
 
+The build of record 21 (commit e8128bc, both levels SIGNOFF PASS, flat
+timing failing on hold, see below) gives each SRAM clock pin a buffer of
+its own and drives the lane trunk in one stage. Read the same way, in ns:
+
+=============================== ========= ========= =========
+Clock pins                      ss        tt        ff
+=============================== ========= ========= =========
+``u_lane0/clk`` to ``u_lane3``  1.95-2.03 1.12-1.16 0.75-0.78
+SRAM ``clk0`` and ``clk1``      4.41      2.51      1.65
+Top flip-flops                  4.45      2.54      1.68
+Lane 0 flip-flops               5.30      2.95      1.97
+Lane 1 flip-flops               5.35      2.98      1.99
+Lane 3 flip-flops               5.28      2.94      1.97
+=============================== ========= ========= =========
+
+The top's trunk gives the lane clock pins a transition of about 0.50 ns at
+ss, 0.32 ns at tt and 0.22 ns at ff (sign-off of record 21, lane 1). The
+lane's timing views are written with no transition at the clock port, and
+in record 21 they read hold at lane 1's ring inputs 0.097 ns (ff) and
+0.169 ns (tt) better than flat timing of both levels, which failed there at
+-0.018 and -0.043 ns.
+
 Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
 shift at every corner (record 19). In func, setup read +0.051 ns at ss
 (the lane's own path) and hold +0.025 ns at ff and +0.070 ns at tt.

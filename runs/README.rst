@@ -70,6 +70,13 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 20e    alder_cce    detailed route  -0.108     -1.763     +0.006 0        n/r   not kept               20_closing
 20f    alder_cce    ECO (antennas)  -0.108     -1.753     -0.022 0        n/r   not kept               20_closing
 20g    alder_cce    sign-off        +0.250     0          -0.036 0        0     295,830 own cells      20_closing
+21a    alder_cce    global route    +0.423     0          +0.100 0        n/r   not kept               21_release
+21b    alder_cce    sign-off        +0.371     0          +0.079 0        0     293,650 own cells      21_release
+21c    alder_lane   sign-off        +0.137     0          +0.100 0        0     416,428 (54%)          21_release
+21d    alder_cce    detailed route  +0.050     0          +0.079 0        n/r   not kept               21_release
+21e    alder_cce    ECO (detours)   +0.069     0          +0.079 0        n/r   not kept               21_release
+21f    alder_cce    sign-off        +0.373     0          +0.079 0        0     293,652 own cells      21_release
+21g    both         flat timing     +0.137     0          -0.043 --       --    --                     21_release
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -119,3 +126,14 @@ extraction with the kit's rule sets; 20e and 20f have the worst path from
 the ``rst_n`` port, which sign-off reads with its own budget. Run 20g's
 hold is read at tt; its setup and hold rest on the SRAM's typical-only
 model.
+Run 21a is the global route of commit 0071569's clock trials on record
+20's placed top, and of the closing build, which read the same. Run 21b is
+the sign-off of a scratch build of 0071569's top on record 20's lane views,
+which failed on 35 slew misses and a capacitance miss on four detoured nets
+(and on lvs and levels, with no lane sign-off in that build). Runs 21c to
+21g come from one ``make signoff`` from an empty ``build/`` at 0071569,
+pulled to e8128bc (the top's ECO stage) before that stage ran. Runs 21d and
+21e are the flow's own extraction with the kit's rule sets, in the flow SDC,
+whose worst path at the top starts at ``scan_enable``. Run 21f's setup and
+hold rest on the SRAM's typical-only model; both release runs passed. Run
+21g's hold is read at tt (-0.018 ns at ff), on lane 1's ring inputs.

@@ -9,7 +9,7 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed top, run record 19](doc/figures/alder_cce_final_19.png)
+![Routed top of the release 1.2 build, run record 21 (not released)](doc/figures/alder_cce_final_21.png)
 
 **Release 1.1** is the build of commit 3754f85. Both levels are **signed
 off**: the lane `alder_lane` and the top `alder_cce` are SIGNOFF PASS, and
@@ -19,7 +19,7 @@ empty `build/` in a clone of commit 0aeb01e, whose lane failed only the rtl
 check, then `make signoff` again in that clone at 3754f85, which changes
 only the lane's sign-off configuration, so that every stage was up to date
 and only the sign-off runs and the project's checks ran again. Later
-commits change the flow for a release 1.2 that is not signed off (below),
+commits change the flow for a release 1.2 that is not released (below),
 and a checkout of main builds that flow, not release 1.1's.
 
 Release 1.0 (commit 432bb4b, run record 18) has a fault that release 1.1
@@ -28,14 +28,20 @@ first entry a stale column (run record 19). No run of the top's bench
 reaches it, and the top's own traffic holds a lane's credits at most one
 cycle short of that (specification, section 6.2).
 
-A build for release 1.2 (run record 20, commit 1a21079, RTL unchanged) is
-**not signed off**, so release 1.1 stands. Its lane is SIGNOFF PASS and
-its release run passes, with setup +0.137 ns at ss and hold +0.100 ns at
-ff, and its sign-off needs no `[[retimed]]` list. Its top fails sign-off on
-hold from bank 1's write data (-0.022 ns at ff, -0.036 ns at tt) and on
-the slew at two bank clock pins (1.013 ns of 1.0 at ss), after the
-antenna repair put 66 diodes on one bank clock leaf (estimates on the
-SRAM's typical-only model).
+A build for release 1.2 (run record 21, `runs/21_release.rst`, commit
+e8128bc, RTL unchanged) is **not released**, so release 1.1 stands. Both
+levels are SIGNOFF PASS and both release runs pass: lane setup +0.137 ns
+at ss and hold +0.100 ns at ff, top setup +0.373 ns and hold +0.079 ns
+(estimates on the SRAM's typical-only model). The scan shift, bank read
+latency, four-state reset and clock insertion checks pass, and the lane
+clock targets are met (lane clock pins within 0.073 ns at ss, worst flop
+5.348 ns against 5.5). Flat timing of both levels fails on hold into lane
+1's ring inputs (-0.018 ns at ff, -0.043 ns at tt), where the top's
+sign-off, which times the lanes by their views, read +0.079 and +0.126 ns.
+The build was one `make signoff` from an empty `build/` at 0071569, pulled
+to e8128bc before the top's ECO stage (record 21, section 4). The build of
+record 20 (commit 1a21079) failed the top's sign-off on a bank clock leaf
+that this build replaces.
 
 ## Targets and results
 
@@ -104,29 +110,32 @@ Closed:
   corners, netlists and SDCs of both levels (integration notes, section 6).
 
 Open:
-- Release 1.2's top is not signed off (run record 20, sections 4 and 5):
-  hold on bank 1's write data and the slew at bank 1's and bank 3's
-  `clk0` fail after the antenna diodes on their clock leaf, which runs on
-  met5. The main branch holds that build's flow: the lane's FIFOs mapped to
-  registers before synthesis, the lane clock pins fed by a balanced tree,
-  the lane's CTS stage trimming the delay buffers before the row store's
-  gates, the lane's final database taken from its ECO stage, and eight
-  antenna rounds in the top's ECO stage.
-- The lane clock targets of that build (run record 20, section 6): the four
-  lane clock pins are within 0.072 ns of each other at ss (target 0.15 ns),
-  but the worst flip-flop, in lane 0, is reached at 5.639 ns at ss, 0.139 ns
-  over the 5.5 ns target and 0.36 ns inside the 6.0 ns limit.
-- With the clock port at the band's east end the lanes' trunk was 400 um
-  shorter, but the top's global route stopped on congestion (GRT-0232), so
-  the port stays at the west end.
+- Release 1.2 is not declared: flat timing of both levels fails on hold
+  from the top's ring stage 0 into lane 1's ring input registers, -0.018 ns
+  at ff and -0.043 ns at tt (run record 21, section 6). The lanes' timing
+  views read those paths 0.097 and 0.169 ns better. Part of that (0.034 ns
+  at ff) is the clock transition at the lane pins, which the views are
+  written without; the rest is not traced. A build with 0.22 ns of hold
+  uncertainty at the lanes' clock pins in the top's flow SDC was started
+  after the record and is not part of it.
+- Everything else that release 1.2 asks for passes in that build: both
+  sign-offs and release runs, the scan shift, bank latency, reset and
+  insertion checks, and the lane clock targets (pins within 0.073 ns at ss,
+  worst flop 5.348 ns against the 5.5 ns target, on the third attempt).
+  The top's bank clocks get a buffer at each SRAM clock pin, and the top's
+  ECO stage reroutes nets that the route stage's antenna rounds detoured,
+  with their global-route guides (record 21, sections 1 and 3).
+- The top's setup is +0.373 ns against release 1.1's +0.589 ns, on the same
+  path from the `rst_n` port; what moved it was not traced.
 - The four lane clock chains of release 1.1 are not balanced (lane 3's
   clock pin about 0.81 ns after lane 0's at ss), which leaves 0.24 ns of
-  the 6.0 ns insertion limit.
+  the 6.0 ns insertion limit. The main branch balances them.
 - The top's own traffic does not hold a lane's output credits long enough
   to reach release 1.0's scheduler fault (specification, section 6.2). The
   bound is derived from the RTL and is not proved.
 - The lane ECO stage's retries on wires that the router refuses did not
-  converge in run record 20; the stage then routed the lane again in full.
+  converge in run records 20 and 21; the stage then routed the lane again
+  in full.
 
 ## Use
 
