@@ -13,6 +13,13 @@ create_clock -name clk -period 12.2 [get_ports clk]
 set_clock_uncertainty -setup 0.37 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
+# The lanes' timing views read hold at the lanes' inputs up to 0.17 ns better
+# than flat timing of both levels (run record 21: lane 1's ring inputs read
+# +0.079 ns at ff and +0.126 ns at tt on the views, -0.018 and -0.043 ns
+# flat). The flow keeps that much more hold margin at the lanes' clock pins,
+# where the views' hold checks are; sign-off's modes keep 0.05 ns.
+set_clock_uncertainty -hold 0.22 [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
+
 source [file join [file dirname [info script]] alder_cce_common.sdc]
 
 # -----------------------------------------------------------------------------
