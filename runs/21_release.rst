@@ -234,10 +234,11 @@ Release 1.2 is therefore not declared.
 7 Not checked and open
 ======================
 
-* Flat timing fails on hold into lane 1's ring inputs (section 6). A build
-  with 0.22 ns of hold uncertainty at the lanes' clock pins in the top's
-  flow SDC (0.05 elsewhere), the views' gap with margin, was started
-  after this record; its result is not in it.
+* Flat timing fails on hold into lane 1's ring inputs (section 6). Commit
+  c00cbe3 gives the top's flow SDC 0.22 ns of hold uncertainty at the
+  lanes' clock pins (0.05 elsewhere), the views' gap with margin. Its
+  build was started after this record, in a copy of this build, and its
+  result is not in it.
 * The lane views' clock transition (section 6) is not set.
 * The bank clock pins far from any register leaf (bank 4's ``clk1``, 942
   um) hang a long wire on a level-5 net of the register tree. Sign-off

@@ -115,9 +115,11 @@ Open:
   at ff and -0.043 ns at tt (run record 21, section 6). The lanes' timing
   views read those paths 0.097 and 0.169 ns better. Part of that (0.034 ns
   at ff) is the clock transition at the lane pins, which the views are
-  written without; the rest is not traced. A build with 0.22 ns of hold
-  uncertainty at the lanes' clock pins in the top's flow SDC was started
-  after the record and is not part of it.
+  written without; the rest is not traced. Commit c00cbe3 gives the top's
+  flow 0.22 ns of hold uncertainty at the lanes' clock pins (0.05 ns
+  elsewhere) to cover that gap; its build was started after the record and
+  is not part of it, so nothing on main after e8128bc is built and signed
+  off.
 - Everything else that release 1.2 asks for passes in that build: both
   sign-offs and release runs, the scan shift, bank latency, reset and
   insertion checks, and the lane clock targets (pins within 0.073 ns at ss,
