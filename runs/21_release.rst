@@ -234,11 +234,8 @@ Release 1.2 is therefore not declared.
 7 Not checked and open
 ======================
 
-* Flat timing fails on hold into lane 1's ring inputs (section 6). Commit
-  c00cbe3 gives the top's flow SDC 0.22 ns of hold uncertainty at the
-  lanes' clock pins (0.05 elsewhere), the views' gap with margin. Its
-  build was started after this record, in a copy of this build, and its
-  result is not in it.
+* Flat timing fails on hold into lane 1's ring inputs (section 6). The
+  margin of section 8 is built only to global route.
 * The lane views' clock transition (section 6) is not set.
 * The bank clock pins far from any register leaf (bank 4's ``clk1``, 942
   um) hang a long wire on a level-5 net of the register tree. Sign-off
@@ -252,3 +249,28 @@ Release 1.2 is therefore not declared.
   proved.
 * The lane ECO stage's retries on refused wires did not converge again
   (1, 1, 6 new nets), and the stage rerouted the lane in full (54 min).
+
+8 Hold margin at the lanes' clock pins
+======================================
+
+Commit c00cbe3 gives the top's flow SDC 0.22 ns of hold uncertainty at the
+four lane clock pins, where the views' hold checks are, and keeps 0.05 ns
+elsewhere; the sign-off modes keep 0.05 ns. In a session on this build's
+ECO database the setting turned ``u_lane1/ring_in_kind[0]`` from +0.08 to
+-0.09 ns at ff in ``report_checks``. At this build's global route the same
+path read +0.177 ns at ff with 0.05 ns: the launching register of ring
+stage 0 is clocked at 1.387 ns in the global-route estimate and at
+1.299 ns in sign-off's extraction, so 0.098 ns of the path's hold went in
+routing and extraction.
+
+The same clone ran ``make signoff`` again at 46d167d (c00cbe3 and the
+documents). Every stage of the lane found its inputs unchanged and did not
+run. The top's synthesis ran again and wrote the same netlist, so its
+floorplan did not run, and the top's power grid, placement, clock tree and
+global route ran with the new margin. The clock-tree stage inserted 109
+hold buffers (18 in section 4) and the global route 76 (63). At global
+route ``u_lane1/ring_in_kind[0]`` carries a ``dlygate4sd3_1`` (0.394 ns)
+and reads +0.315 ns at ff with the 0.22 ns, +0.485 ns against the sign-off
+modes' 0.05 ns; the stage read setup +0.596 ns and hold +0.101 ns at ff
+over all paths. The build was stopped in its detailed route, before
+sign-off, so none of it is signed off and flat timing was not run on it.

@@ -117,9 +117,10 @@ Open:
   at ff) is the clock transition at the lane pins, which the views are
   written without; the rest is not traced. Commit c00cbe3 gives the top's
   flow 0.22 ns of hold uncertainty at the lanes' clock pins (0.05 ns
-  elsewhere) to cover that gap; its build was started after the record and
-  is not part of it, so nothing on main after e8128bc is built and signed
-  off.
+  elsewhere) to cover that gap. Its build reached global route (record 21,
+  section 8: 185 hold buffers against 81, lane 1's ring input +0.485 ns at
+  ff against the sign-off modes' uncertainty, setup +0.596 ns) and is not
+  signed off, so the main branch's flow is built only up to global route.
 - Everything else that release 1.2 asks for passes in that build: both
   sign-offs and release runs, the scan shift, bank latency, reset and
   insertion checks, and the lane clock targets (pins within 0.073 ns at ss,
