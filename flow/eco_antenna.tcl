@@ -1,6 +1,6 @@
 # =============================================================================
-# eco_antenna.tcl : antenna repair and reroute of detoured nets on the routed
-# database
+# eco_antenna.tcl : antenna repair, stronger drivers and reroute of nets with
+# a slew or capacitance miss on the routed database
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -66,6 +66,144 @@ proc electrical_nets {report} {
     error "eco: $report lists $pins pins over their limits, the tool counts $counted"
   }
   return [dict keys $nets]
+}
+
+# The next size of a cell's family with at least twice its drive, or
+# nothing: sky130_fd_sc_hd__buf_2 gives buf_4, clkbuf_8 gives clkbuf_16.
+proc stronger_master {name} {
+  if {![regexp {^(.+)_([0-9]+)$} $name -> family size]} {
+    return ""
+  }
+  foreach bigger {2 3 4 6 8 12 16} {
+    if {$bigger < 2 * $size} {
+      continue
+    }
+    set candidate ${family}_$bigger
+    set kept 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate]} {
+        set kept 0
+      }
+    }
+    if {$kept && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Gives each net's driving cell a stronger size, legalizes the placement
+# and returns the nets of every cell that it moved or resized. A net driven
+# by a block's pin or a cell with no stronger size keeps its driver, and the
+# stage says so.
+proc stronger_drivers {nets} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set resized {}
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: [$net getName] has no driving cell, its driver is kept"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set stronger [stronger_master $master]
+    if {[[$driver getMaster] isBlock] || $stronger eq ""} {
+      puts "eco: [$net getName]: no stronger size for [$driver getName] ($master)"
+      continue
+    }
+    if {![$driver swapMaster [[ord::get_db] findMaster $stronger]]} {
+      error "eco: [$driver getName] refused $stronger"
+    }
+    puts "eco: [$net getName]: [$driver getName] from $master to $stronger"
+    lappend resized $driver
+  }
+  if {![llength $resized]} {
+    return {}
+  }
+  detailed_placement
+  set changed $resized
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]
+        && [dict get $before [$inst getName]] ne [$inst getLocation]} {
+      if {[lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+      }
+    }
+  }
+  set result {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[lsearch -exact $result $net] < 0} {
+        lappend result $net
+      }
+    }
+  }
+  puts "eco: [llength $resized] drivers resized, [expr {[llength $changed] - [llength $resized]}] more cells moved, [llength $result] nets touched"
+  return $result
+}
+
+# Puts the net's guides of the global route back, joins each pin outside
+# them with a met1 guide, and removes the net's wires.
+proc guides_from_global_route {net groute_block} {
+  set tech [ord::get_db_tech]
+  set met1 [$tech findLayer met1]
+  set source [$groute_block findNet [$net getName]]
+  if {$source eq "NULL" || ![llength [$source getGuides]]} {
+    error "eco: net [$net getName] has no guides in groute.odb"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set boxes {}
+  foreach guide [$source getGuides] {
+    set layer [$tech findLayer [[$guide getLayer] getName]]
+    set via_layer $layer
+    if {[$guide getViaLayer] ne "NULL"} {
+      set via_layer [$tech findLayer [[$guide getViaLayer] getName]]
+    }
+    set box [$guide getBox]
+    odb::dbGuide_create $net $layer $via_layer $box [$guide isCongested]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set joined 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+      if {$best eq "" || $dx + $dy < $best_distance} {
+        set best $box
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    if {$best_distance == 0} {
+      continue
+    }
+    lassign $best x0 y0 x1 y1
+    set box [odb::new_Rect [expr {min($x0, $x)}] [expr {min($y0, $y)}] \
+      [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    odb::dbGuide_create $net $met1 $met1 $box 0
+    incr joined
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [$net getName] takes [llength $boxes] guides of the global route, $joined pins joined"
 }
 
 # -----------------------------------------------------------------------------
@@ -138,61 +276,33 @@ if {[llength $nets]} {
     }
     lappend found $net
   }
+
+  # Stronger drivers. Not every miss is a detour: in the build of commit
+  # 9598839 u_crossbar/net10171 runs 507 um from a buf_2 to one flop and
+  # four diodes, close to its global route (180 um of it on met2), at
+  # 0.129 pF, and read 1.02 ns of slew at ss before and after the reroute
+  # below. Each net's driving cell takes the next size of its family with at
+  # least twice its drive (buf_2 to buf_4), the cells are legalized, and the
+  # nets of every cell that moved are routed again with the missed nets.
+  set moved_nets [stronger_drivers $found]
+  foreach net $moved_nets {
+    if {[lsearch -exact $found $net] < 0} {
+      lappend found $net
+    }
+  }
+
   # The global route's guides of each net come back from the global-route
-  # stage's database (groute.odb, which the stage's input route.odb follows), a met1 guide joins every pin that they miss (the
-  # route stage's diodes) to the nearest of them, and the net loses its
-  # wires. Rerouted by an incremental global route instead, the nets took
-  # the same detours in a trial (worst slew slack -1.518 against -1.531 ns).
+  # stage's database (groute.odb, which the stage's input route.odb
+  # follows), a met1 guide joins every pin that they miss (the route
+  # stage's diodes, a moved cell) to the nearest of them, and the net loses
+  # its wires. Rerouted by an incremental global route instead, the nets
+  # took the same detours in a trial (worst slew slack -1.518 against
+  # -1.531 ns).
   set groute_db [odb::dbDatabase_create]
   odb::read_db $groute_db [stage_file groute.odb]
   set groute_block [[$groute_db getChip] getBlock]
-  set tech [ord::get_db_tech]
-  set met1 [$tech findLayer met1]
   foreach net $found {
-    set source [$groute_block findNet [$net getName]]
-    if {$source eq "NULL" || ![llength [$source getGuides]]} {
-      error "eco: net [$net getName] has no guides in groute.odb"
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set boxes {}
-    foreach guide [$source getGuides] {
-      set layer [$tech findLayer [[$guide getLayer] getName]]
-      set via_layer $layer
-      if {[$guide getViaLayer] ne "NULL"} {
-        set via_layer [$tech findLayer [[$guide getViaLayer] getName]]
-      }
-      set box [$guide getBox]
-      odb::dbGuide_create $net $layer $via_layer $box [$guide isCongested]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set joined 0
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      set best ""
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-        if {$best eq "" || $dx + $dy < $best_distance} {
-          set best $box
-          set best_distance [expr {$dx + $dy}]
-        }
-      }
-      if {$best_distance == 0} {
-        continue
-      }
-      lassign $best x0 y0 x1 y1
-      set box [odb::new_Rect [expr {min($x0, $x)}] [expr {min($y0, $y)}] \
-        [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-      odb::dbGuide_create $net $met1 $met1 $box 0
-      incr joined
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [$net getName] takes [llength $boxes] guides of the global route, $joined pins joined"
+    guides_from_global_route $net $groute_block
   }
   puts "eco: [llength $found] nets rerouted"
   detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
