@@ -177,7 +177,9 @@ groute-top: cts-top
 route-top: groute-top
 	$(call route,alder_cce,detailed,$(TOP_SDC) $(TOP)/groute.odb $(TOP_VIEWS) $(LANE_VIEWS))
 
-# The top's ECO stage repairs antennas only (flow/eco_antenna.tcl): the
+# The top's ECO stage repairs antennas and the nets with a slew or
+# capacitance miss, by a stronger driver and a reroute in the global route's
+# guides, and no timing (flow/eco_antenna.tcl): the
 # design and timing repair of flow/eco.tcl stopped on congestion in the
 # incremental global route at the top (GRT-0232, run record 13), and with
 # congestion allowed the router refused kept wires (DRT-1010) and rerouted

@@ -41,9 +41,14 @@ shift    50.0 ns     1                0.37 ns           0.05 ns
 ======== =========== ================ ================= ===============
 
 Case analysis on ``scan_enable`` is the only exception in either level. The
-flow itself reads the func SDC, and frees ``scan_enable`` only while the
-port buffers are inserted, since ``buffer_ports`` passes over an input held
-by case analysis.
+flow reads a third SDC of each level (``*_flow.sdc``): the func mode's clock
+and port budgets with ``scan_enable`` left free, so that the shift paths
+are repaired with func (hold above all). The top's flow SDC also sets 0.22 ns of hold uncertainty
+at the four lane clock pins, where the lane views' hold arcs are, against
+0.05 ns elsewhere: the views carry no on-chip variation and no clock
+transition (section 6.1), and in record 21 they read hold at lane 1's ring
+inputs up to 0.169 ns better than flat timing. The modes' SDCs, which
+sign-off and flat timing read, keep 0.05 ns.
 
 2.2 Variation and boundary
 --------------------------
@@ -242,7 +247,7 @@ Target                      Result
 ``make final-lane``         ``final.odb``, ``final.v`` and the merged ``final.gds``
 ``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the final stage
 ``make synth-top`` to
-``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas only
+``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas and slew misses only
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 ``make signoff``            every level, ``signoff run`` on both, scan shift, bank latency, reset, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
@@ -277,7 +282,7 @@ placement       ``place.odb``           port buffers, global placement, scan cha
 clock tree      ``cts.odb``             tree, port-register adjustment, SDC read again, setup and hold repair
 global route    ``groute.odb``          global route, repair on routed wires with margins, antenna repair
 detailed route  ``route.odb``           detailed route, antenna repair in rounds, fill, extraction at each corner
-ECO             ``eco.odb``             extraction, slew, capacitance, setup and hold repair, local legalization, route of the touched nets, antenna rounds, fill
+ECO             ``eco.odb``             lane: extraction, slew, capacitance, setup and hold repair, local legalization, route of the touched nets, antenna rounds, fill; top: see below
 final           ``final.odb``           from ``route.odb`` (or ``eco.odb`` with ``*_FINAL_SOURCE=eco``): DEF, netlist without fill and taps, GDS merged by KLayout, SPEF at each corner
 =============== ======================= ==============================================================
 
@@ -441,7 +446,7 @@ repair stage stopped on congestion at the top, in the incremental global
 route (GRT-0232, record 13) and, with congestion allowed, on the congested
 guides of its first antenna round (DRT-0352, record 15).
 
-The top's ECO stage therefore repairs antennas only
+The top's ECO stage therefore repairs no timing
 (``flow/eco_antenna.tcl``), and its final database is that stage's. It
 removes the fillers, puts diodes on the nets that the check reports, routes
 what they touch and keeps the rest of the routed database, in up to the
@@ -449,6 +454,20 @@ level's eight rounds. In record 16 the route stage's eighth round left one
 net over the ratio, and one round here took it under with 11 diodes. In
 record 20 a bank clock leaf on met5 took six rounds and 66 diodes, which
 left bank 1's hold and two bank clock pins' slew over their limits.
+
+The stage then reads the route stage's extraction at ss and lists the nets
+with a slew or capacitance miss. Each such net's driving cell takes the
+next size of its family with at least twice its drive, the placement is
+legalized, and the listed nets and the nets of every resized or moved cell
+lose their wires and are routed again inside their global-route guides
+(from ``groute.odb``), with a met1 guide to any pin outside them; the
+antenna rounds then run again. In record 21 the route stage's antenna
+rounds had detoured four nets across the band (one at 0.417 pF), which
+the guides brought back. In record 22 one net of 507 um from a ``buf_2``
+read 1.048 ns at sign-off without a detour, and ``buf_4`` took it to a
+slew slack of +0.071 ns. The stage does not extract before it routes: with
+an extraction in the same session the detailed router refused 52 kept
+wires (DRT-1010) in a trial of record 21.
 
 The lane's views are written one corner a session, since with several
 corners loaded every model gets the slow clock-to-output. The SDC is read
@@ -530,6 +549,25 @@ typical, min at fast). The top's timing models rest on the SRAM's typical
 model, derated by 10% at every corner, so every figure that
 crosses a bank is an estimate.
 
+The timing models are written by OpenSTA's ``write_timing_model`` on the
+SDC's clock and loads, without its driving cells. They hold no on-chip
+variation: the model leaves out the SDC's 5% early and late derates (and
+its uncertainty), so a port's setup and hold arcs carry the block's own
+clock and data delays underated, and the arcs are scalars, the same for
+any transition at the clock or data pin. On the lane, the hold arc at
+``ring_in_kind[0]`` reads 0.089 ns (ff) and 0.135 ns (tt) below the hold
+requirement with the derates (``runs/signoff_22/view_derate.txt``), and the
+top's trunk gives the lane's clock pin a transition that the arc leaves
+out (0.034 ns of hold at ff, record 21). Together they account for the
+0.097 ns (ff) and 0.169 ns (tt) by which the top's sign-off on the views
+read hold at lane 1's ring inputs better than flat timing in record 21,
+to within 0.03 ns. The top's flow therefore gives the lane clock pins
+0.22 ns of hold uncertainty (0.05 ns elsewhere), and its sign-off and the
+flat timing of both levels keep the modes' 0.05 ns. A design that places
+``alder_cce`` by these views should keep hold margin of that order at its
+input ports, whose arcs carry the top's clock tree of up to 2.4 ns at tt
+without derate, or time the block flat with its netlist and SPEF.
+
 6.2 Rebuilding
 --------------
 
@@ -546,10 +584,34 @@ exactly only at one thread count.
 6.3 Clock insertion and flat timing
 -----------------------------------
 
-The clock insertion of run record 19, read flat on the sign-off outputs of
-the closing ``make signoff`` (``flow/run_flat.sh insertion``), is listed
-below in ns, worst of each group. The top's own figures and the banks'
-rest on the SRAM's typical-only model and are estimates.
+The clock insertion of release 1.2 (run record 22), read flat on the
+sign-off outputs of the closing ``make signoff`` (``flow/run_flat.sh
+insertion``), is listed below in ns, worst of each group, with the lane
+clock pins as the range over the four lanes. The top's own figures and
+the banks' rest on the SRAM's typical-only model and are estimates.
+
+=============================== ========= ========= =========
+Clock pins                      ss        tt        ff
+=============================== ========= ========= =========
+``u_lane0/clk`` to ``u_lane3``  2.10-2.17 1.19-1.23 0.78-0.81
+SRAM ``clk0`` and ``clk1``      4.20      2.39      1.60
+Top flip-flops                  4.22      2.40      1.61
+Lane 0 flip-flops               5.48      3.04      2.02
+Lane 1 flip-flops               5.46      3.03      2.01
+Lane 2 flip-flops               5.43      3.01      2.00
+Lane 3 flip-flops               5.42      3.01      2.00
+=============================== ========= ========= =========
+
+The lane clock pins arrive within 0.073 ns of each other at ss (0.042 ns at
+tt, 0.027 ns at ff), and the latest flop, in lane 0, 5.477 ns after the
+clock edge at the ``clk`` port at ss, 0.52 ns inside the 6.0 ns limit. The
+skew that chip integration adds around the block comes on top. Flat timing
+of both levels (``flow/run_flat.sh timing``) passed in func and shift at
+every corner in record 22: setup +0.137 ns at ss (the lane's own path),
+hold +0.057 ns at ff and +0.076 ns at tt, from the top's crossbar into lane
+0's port registers.
+
+The earlier builds read as follows. Release 1.1, run record 19:
 
 =============================== ========= ========= =========
 Clock pins                      ss        tt        ff
@@ -593,12 +655,12 @@ Lane 3 flip-flops               5.28      2.94      1.97
 =============================== ========= ========= =========
 
 The top's trunk gives the lane clock pins a transition of about 0.50 ns at
-ss, 0.32 ns at tt and 0.22 ns at ff (sign-off of record 21, lane 1). The
-lane's timing views are written with no transition at the clock port, and
-in record 21 they read hold at lane 1's ring inputs 0.097 ns (ff) and
-0.169 ns (tt) better than flat timing of both levels, which failed there at
--0.018 and -0.043 ns.
+ss, 0.32 ns at tt and 0.22 ns at ff (sign-off of record 21, lane 1). In
+record 21 the lane's views read hold at lane 1's ring inputs 0.097 ns (ff)
+and 0.169 ns (tt) better than flat timing of both levels, which failed
+there at -0.018 and -0.043 ns; section 6.1 gives the cause and the margin
+that release 1.2 keeps.
 
-Flat timing of both levels (``flow/run_flat.sh timing``) passed in func and
-shift at every corner (record 19). In func, setup read +0.051 ns at ss
-(the lane's own path) and hold +0.025 ns at ff and +0.070 ns at tt.
+In release 1.1 (record 19) flat timing passed in func and shift at every
+corner, with setup +0.051 ns at ss (the lane's own path) and hold +0.025 ns
+at ff and +0.070 ns at tt.

@@ -533,6 +533,11 @@ Ring stages and rest      1,377     three ring stages, wrapper, reset, lane IDs
 Top                       21,757
 ========================= ========= =================================================
 
+The lane's tables are those of run record 15. Since run record 20 the two
+ring FIFOs are mapped to registers and read multiplexers before synthesis,
+and the lane's netlist of release 1.2 holds 39,430 cells (39,144 in
+release 1.1); the units were not counted again.
+
 The lane is larger than estimated because of its multipliers: the diagonal
 cell's four multipliers and the rotator's four take about three quarters of
 its cells. ``MULTIPLIERS`` is 4, the smallest setting that meets both

@@ -77,6 +77,13 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 21e    alder_cce    ECO (detours)   +0.069     0          +0.079 0        n/r   not kept               21_release
 21f    alder_cce    sign-off        +0.373     0          +0.079 0        0     293,652 own cells      21_release
 21g    both         flat timing     +0.137     0          -0.043 --       --    --                     21_release
+22a    alder_cce    detailed route  +0.622     0          -0.036 0        n/r   not kept               22_release
+22b    alder_cce    ECO (reroute)   +0.621     0          -0.026 0        n/r   not kept               22_release
+22c    alder_cce    sign-off        +0.938     0          +0.085 0        0     296,370 own cells      22_release
+22d    alder_cce    ECO (drivers)   +0.621     0          -0.026 0        n/r   not kept               22_release
+22e    alder_lane   sign-off        +0.137     0          +0.100 0        0     416,428 (54%)          22_release
+22f    alder_cce    sign-off        +0.938     0          +0.085 0        0     296,370 own cells      22_release
+22g    both         flat timing     +0.137     0          +0.057 --       --    --                     22_release
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -137,3 +144,14 @@ pulled to e8128bc (the top's ECO stage) before that stage ran. Runs 21d and
 whose worst path at the top starts at ``scan_enable``. Run 21f's setup and
 hold rest on the SRAM's typical-only model; both release runs passed. Run
 21g's hold is read at tt (-0.018 ns at ff), on lane 1's ring inputs.
+Runs 22a to 22g are the build of release 1.2: the clone of runs 21c to
+21g, with ``make signoff`` again at 9598839 (0.22 ns of hold uncertainty at
+the lane clock pins in the top's flow SDC, runs 22a to 22c) and at f6641d5
+(stronger drivers in the top's ECO stage, runs 22d to 22g), each stage
+running again only where its inputs changed. Runs 22a, 22b and 22d are the
+flow's own extraction with the kit's rule sets, in the flow SDC, whose hold
+at ff carries the 0.22 ns at the lane pins. Run 22c failed sign-off on six
+pins over the slew limit on one net (1.048 ns); runs 22e and 22f are SIGNOFF
+PASS, with both release runs passing, and run 22f's setup and hold rest on
+the SRAM's typical-only model. Run 22g's hold is read at ff (+0.076 ns at
+tt).
