@@ -188,9 +188,20 @@ The lane clock pins arrive within 0.073 ns of each other at ss (0.042 at
 tt, 0.027 at ff), and the worst flop, in lane 0, at 5.477 ns at ss: both
 targets of the balanced lane clocks are met, the second by 0.023 ns. The
 lane pins arrive 0.15 ns later at ss than in record 21, while the top's
-registers and banks arrive 0.23 ns earlier; the clock tree was built again
-on the placement of the new margin, and what moved the trunk was not
-traced.
+registers and banks arrive 0.23 ns earlier. Traced flat at ss on both
+builds' sign-off outputs (``runs/signoff_22/trunk_arrival.txt``, and
+``trunk_net.txt`` for the layers, each with the probe that wrote it), the
+difference is on the trunk's first net,
+``early_clock_net_0``, from ``early_clock_0`` beside the clock port to the
+two branch buffers 1,230 um south: its wire delay is 0.289 ns against
+0.093 ns in record 21, while the buffer itself is 0.095 ns faster. The
+router put 894 um of the net on met2 and 340 um on met4 (record 21: 35 um
+on met2, 1,198 um on met4), 1,738 against 515 ohm at about the same
+capacitance (0.302 and 0.315 pF). The global route's guides of the net
+already hold 952 um on met2 (record 21: 62 um), although the flow's clock
+nets take met3 and up (the platform's ``MIN_CLK_ROUTING_LAYER``); why the
+global-route stage left them there was not traced, and no rebuild with the
+trunk kept off met2 was made.
 
 7 Against release 1.1
 =====================
@@ -226,8 +237,11 @@ clocks together were 0.114 ns kinder: 0.589 - 0.119 - 0.211 + 0.114 =
   integration notes, section 6.1, give.
 * The share of the lane clock transition at tt (section 1) was not
   measured.
-* The lane trunk's 0.15 ns at ss against record 21 (section 6) is not
-  traced, and the worst lane flop keeps 0.023 ns of the 5.5 ns target.
+* The lane trunk's first net runs 894 um on met2 in this build (section
+  6), which costs its lane pins 0.15 ns at ss against record 21; the
+  worst lane flop keeps 0.023 ns of the 5.5 ns target. The net's
+  global-route guides hold 952 um of met2, below the clock nets' met3;
+  the cause is not traced.
 * The ECO stage's stronger drivers are legalized by a detailed placement of
   the whole top; in this build it moved one cell beside the resized one.
   Nets that the stage reroutes are not checked for slew again before the

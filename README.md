@@ -126,8 +126,10 @@ Open:
   passes; the views themselves are not corrected, so a user of the top's
   views keeps the margin that section 6.1 gives.
 - The worst lane flop keeps 0.023 ns of the 5.5 ns target at ss. The lane
-  pins arrive 0.15 ns later than in record 21's build, after the tree was
-  built again on the new placement; the cause is not traced.
+  pins arrive 0.15 ns later than in record 21's build because the router
+  put 894 um of the trunk's first net on met2 (1,738 against 515 ohm,
+  record 22, section 6). Its global-route guides already hold that met2,
+  below the clock nets' minimum layer met3; why is not traced.
 - The top's own traffic does not hold a lane's output credits long enough
   to reach release 1.0's scheduler fault (specification, section 6.2). The
   bound is derived from the RTL and is not proved.
