@@ -199,9 +199,12 @@ router put 894 um of the net on met2 and 340 um on met4 (record 21: 35 um
 on met2, 1,198 um on met4), 1,738 against 515 ohm at about the same
 capacitance (0.302 and 0.315 pF). The global route's guides of the net
 already hold 952 um on met2 (record 21: 62 um), although the flow's clock
-nets take met3 and up (the platform's ``MIN_CLK_ROUTING_LAYER``); why the
-global-route stage left them there was not traced, and no rebuild with the
-trunk kept off met2 was made.
+nets take met3 and up (the platform's ``MIN_CLK_ROUTING_LAYER``). The
+global router is known to put clock nets on met1 and met2 where a channel
+between macros has no room on met4 (integration notes, section 5.2, record
+16); the congestion along this net was not read, and no rebuild with the
+trunk kept off met2 was made. The stage's repeaters for slow clock branches
+(over 0.6 ns of slew) did not take the net.
 
 7 Against release 1.1
 =====================
@@ -241,7 +244,7 @@ clocks together were 0.114 ns kinder: 0.589 - 0.119 - 0.211 + 0.114 =
   6), which costs its lane pins 0.15 ns at ss against record 21; the
   worst lane flop keeps 0.023 ns of the 5.5 ns target. The net's
   global-route guides hold 952 um of met2, below the clock nets' met3;
-  the cause is not traced.
+  the congestion along it was not read.
 * The ECO stage's stronger drivers are legalized by a detailed placement of
   the whole top; in this build it moved one cell beside the resized one.
   Nets that the stage reroutes are not checked for slew again before the

@@ -129,7 +129,8 @@ Open:
   pins arrive 0.15 ns later than in record 21's build because the router
   put 894 um of the trunk's first net on met2 (1,738 against 515 ohm,
   record 22, section 6). Its global-route guides already hold that met2,
-  below the clock nets' minimum layer met3; why is not traced.
+  below the clock nets' minimum layer met3, as the global router does
+  where a channel has no room on met4; the congestion there was not read.
 - The top's own traffic does not hold a lane's output credits long enough
   to reach release 1.0's scheduler fault (specification, section 6.2). The
   bound is derived from the RTL and is not proved.
