@@ -95,6 +95,16 @@ placement, clock tree, global and detailed route and ECO stage ran with
 the margin; at f6641d5 only the top's ECO stage and what follows it ran.
 The release runs ran on the same build.
 
+A second build checks that the release rebuilds from nothing: one ``make
+signoff`` from an empty ``build/`` in a fresh clone of 9598839, pulled to
+f6641d5 before the top's ECO stage, as between record 21's commits. Both
+levels are SIGNOFF PASS with the same figures, and flat timing,
+insertion, scan shift, bank latency and reset pass. Both levels' synthesis
+netlists, final netlists and SPEF at the three corners, and the lane's
+timing views, are byte-identical to the closing build's, the SPEF but for
+its date line (``runs/signoff_22/empty_build.txt``). It took 3 h 32 min
+beside other runs.
+
 Per stage, top, flow SDC (0.22 ns of hold uncertainty at the lane clock
 pins), the flow's own extraction with the kit's rule sets after routing:
 

@@ -21,7 +21,10 @@ latency and the four-state reset. The figures below come from run record
 `build/` in a clone of 0071569, continued in the same clone at e8128bc,
 9598839 and f6641d5; each time only the stages whose inputs' content had
 changed ran again, and the lane's stages found theirs unchanged after
-e8128bc (record 22, section 4). The RTL is release 1.1's.
+e8128bc (record 22, section 4). A second `make signoff` from an empty
+`build/` in a fresh clone of 9598839, pulled to f6641d5 before the top's
+ECO stage, passed the same way and wrote byte-identical netlists and
+parasitics at both levels. The RTL is release 1.1's.
 
 Release 1.2 fixes, against release 1.1:
 - The lane's sign-off proves every register and output equal to the RTL
