@@ -80,6 +80,7 @@ Address  Name          Access Reset   Contents
 0x09     SKIP_COUNT    R      0       Jacobi pairs skipped in this run (16 bits, saturating)
 0x0A     SWEEP_COUNT   R      0       Jacobi sweeps finished in this run
 0x0B     ID            R      --      0x414C4343
+0x0C     SAT_COUNT     R      0       saturation reports in this run (16 bits, saturating), section 2.4
 ======== ============= ====== ======= ===================================================
 
 The phase codes in STATUS are 0 IDLE, 1 NOISE, 2 CALIBRATE, 3 SWEEP,
@@ -108,6 +109,36 @@ Bit  Name           Set when
 3    NOISE_IN_CAL   a complete noise vector arrived in CALIBRATE and was dropped
 4    START_BUSY     START was written while busy and was ignored
 ==== ============== ===========================================================
+
+2.4 Saturation count
+--------------------
+
+SAT_COUNT is present from release 1.3 on. In release 1.2 address 0x0C reads 0.
+
+SAT_COUNT counts the saturation reports of the lanes in the current run. A
+lane reports a saturated result with a one-cycle pulse, at most one a cycle,
+and up to four lanes report in one cycle. Section 2.1 of the specification
+lists the results and when two of them share a report. SAT_COUNT adds every
+report of a cycle and stops at 0xFFFF. ERROR bit 0 is set by the same
+reports, so SAT_COUNT is nonzero exactly when ERROR bit 0 has been set since
+START, whether or not a write has cleared the flag since.
+
+The count is a register, and a report is taken at the end of its cycle. A
+read returns the value of cycle t+1 (section 2.1), which holds the reports
+of cycle t and earlier. A report of cycle t+1 appears in the next read.
+
+The following rules apply.
+
+* START clears SAT_COUNT. A report in the cycle in which START is accepted
+  counts in the new run, as it sets ERROR bit 0 there.
+* Reports during the clear of R that START performs, and during the clear
+  that follows ABORT, are ignored, as for ERROR bit 0.
+* After ABORT, SAT_COUNT keeps the reports of the aborted run until the
+  next START.
+* Reset clears SAT_COUNT, and a write to 0x0C is acknowledged and ignored.
+* At 0xFFFF the count stays 0xFFFF. A run of six sweeps rotates 184,320
+  rows, so a run that saturates in more than about a third of its results
+  reads 0xFFFF.
 
 3 Runs
 ======

@@ -46,6 +46,18 @@ exact. A result is rounded by an arithmetic right shift after adding half of
 its last place (round half up), then saturated to 16 bits, and each
 saturation sets SATURATION.
 
+A lane reports saturations on ``sts_saturated`` (section 7.2), one cycle for
+each result that saturates. A result is a new diagonal (section 2.3), one
+entry update of the QR with its vector element, one whitened leading
+element, one updated element of the forward substitution (section 2.4), or
+one rotated row, a' and b' together, of a Jacobi step (section 2.5). The
+rotator finishes at most one result a cycle, but the diagonal cell's new
+diagonal can finish in the same cycle as a rotator result, and two such
+saturations would be one report. In the case ``extremes`` the reference
+model counts 21,602 saturated results and the lanes give 21,602 reports.
+From release 1.3 on, SAT_COUNT counts the reports of a run (interface,
+section 2.4).
+
 The reference model is bit-exact to the rules below and is the arbiter of
 any case they leave unclear.
 
