@@ -182,3 +182,116 @@ plusargs (``test=NAME``) in the top-level testbench.
      - One rule: ``reg_ack`` for one cycle in cycle t+2, and a request held
        high afterwards is the next request (interface section 2.1).
      - ``test=regs``: back-to-back requests with ``reg_req`` held high.
+
+2 SAT_COUNT and its ECO
+=======================
+
+Release 1.3 adds the register SAT_COUNT as a functional ECO on release 1.2's
+routed top. Before the RTL patch was written, the register's definition and
+the ECO plan were reviewed against the requirements alone, by working cases
+through them. The table below gives each finding, its severity, the fix or
+the reason for none, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The plan had no timing repair. The resynthesized cells come unsized
+       and the swept read multiplexer takes its hold buffers with it.
+     - serious
+     - The ECO stage sizes and buffers the new logic by ``repair_design`` and
+       ``repair_timing`` on the placement estimate, with every start cell and
+       every start net whose pins did not change kept out of the repair. In
+       the first trial without it the count's cone read -4.965 ns of setup
+       at ss.
+     - The ECO stage's timing report, and the ECO's sign-off run (slack,
+       electrical).
+   * - E2
+     - Antenna repair with start cells movable could move a start cell beside
+       a new diode, and diodes need a detailed route.
+     - moderate
+     - Start cells stay LOCKED until the database is written, and each
+       antenna round ends with a detailed route.
+     - The stage fails if a start cell moved. Sign-off ``frozen``
+       (placement) and the goal ``cells_moved`` at 0.
+   * - E3
+     - A sweep of every cell without loads would take taps, decaps and the
+       diodes of untouched nets.
+     - moderate
+     - The sweep starts only at the changed registers' old inputs and goes
+       back through gates whose outputs reach nothing, with their diodes.
+     - Sign-off ``frozen`` (placement) lists every removed cell, and only
+       the swept ones are excepted.
+   * - E4
+     - The frozen table excepted only the multiplexer cells, while the ECO
+       also removes their buffers and diodes, moves fill and adds diodes.
+     - moderate
+     - The exceptions name the new registers (clock tree) and the swept
+       cells by the names the stage prints; the goals are set from the
+       delta.
+     - The ECO's sign-off run (``frozen``, ``goals``).
+   * - E5
+     - Nothing showed that the incremental route kept the other nets.
+     - moderate
+     - Only nets whose pins changed lose their wires. The stage counts the
+       other nets whose wiring changed, and ``nets_rerouted`` is bounded.
+     - The stage's summary and the sign-off figure ``nets_rerouted``.
+   * - E6
+     - The nearest clock leaf could be a macro's, early by the lane's
+       insertion delay.
+     - moderate
+     - A new register takes the leaf of the nearest start register on the
+       same clock in the new netlist, never a macro pin.
+     - Sign-off ``clocks`` and the insertion report on the ECO'd top.
+   * - E7
+     - The cone copy duplicates logic that start cells already form (the
+       address decoder, the clear), and finds only registers whose fan-in
+       reaches a new register.
+     - moderate
+     - The duplicates stay, since removing them would change start cells.
+       A register changed in another way is not found by the delta.
+     - Sign-off ``equiv`` proves the ECO netlist equal to the resynthesized
+       one, so a missed change fails there.
+   * - E8
+     - The clear mask was untested, and the count after ABORT undefined.
+     - moderate
+     - Interface section 2.4 states both. ``test=sat_count`` aborts a run in
+       CALIBRATE while the lanes report and checks that the count holds.
+       Whether a lane reports while it is cleared was not traced, so the
+       mask may not be visible at the ports, and a mutant that drops it can
+       survive.
+     - ``test=sat_count``.
+   * - E9
+     - A 16-bit count reaches 0xFFFF in a run that saturates in about a third
+       of its results, and adds NOISE and CALIBRATE reports together.
+     - moderate
+     - None. The change fixes one 16-bit register, and interface section 2.4
+       says when it saturates.
+     - --
+   * - E10
+     - With START and a report in one cycle ERROR bit 0 is set, while a count
+       cleared by START would read 0.
+     - minor
+     - A report in START's cycle counts in the new run. A write to 0x0C is
+       ignored.
+     - Register file unit bench (``tests/unit/regfile_tb.sv``), and
+       ``test=regs``.
+   * - E11
+     - One report for each saturated result rests on one case, since a new
+       diagonal and a rotator result can finish in one cycle.
+     - minor
+     - The register counts reports. Specification section 2.1 says when two
+       results share one.
+     - ``test=sat_count`` compares the count with the model's on
+       ``extremes``.
+   * - E12
+     - The chain list that the shift simulation reads was not updated.
+     - minor
+     - The ECO stage writes the chains with the new registers.
+     - Scan shift simulation on the ECO'd top.

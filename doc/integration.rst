@@ -248,8 +248,10 @@ Target                      Result
 ``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the final stage
 ``make synth-top`` to
 ``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas and slew misses only
-``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-``make signoff``            every level, ``signoff run`` on both, scan shift, bank latency, reset, flat timing, insertion
+``make eco``                release 1.3's functional ECO on the top's final database (section 7)
+``make final-eco``          the ECO'd top's ``final.odb``, ``final.v``, SPEF and merged GDS under ``build/alder_cce_eco/``
+``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO'd top
+``make signoff``            every level and the ECO, ``signoff run`` on each, scan shift, bank latency, reset, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
 ``make ci-flow``            the check and its test, on views of the placed lane
 =========================== =========================================================
@@ -530,7 +532,8 @@ at any flop or macro clock pin.
 ---------
 
 ``make handoff`` writes the views below under ``build/handoff/``, from the
-final databases. The top's views are those that chip integration uses. The
+lane's final database and the ECO'd top's (release 1.3). The top's views are
+those that chip integration uses. The
 lane's are the views that the top was built with.
 
 ============ ===================================================== =====================
@@ -664,3 +667,73 @@ that release 1.2 keeps.
 In release 1.1 (record 19) flat timing passed in func and shift at every
 corner, with setup +0.051 ns at ss (the lane's own path) and hold +0.025 ns
 at ff and +0.070 ns at tt.
+
+7 Functional ECO
+================
+
+7.1 Flow
+--------
+
+Release 1.3 adds the register SAT_COUNT (interface, section 2.4) to release
+1.2's routed top by a functional ECO, as a change after freeze would be made.
+The lanes, the banks, the top's pins and its wiring stay as released. The
+design has no spare cells, so the ECO adds cells on every layer and is not a
+metal-only change.
+
+Release 1.2's RTL and scripts are unchanged, so ``make`` still rebuilds its
+databases. The change is the patch set in ``eco/`` (RTL, reference model,
+testbench and tests), which ``flow/eco_source.sh`` applies to a copy of the
+sources under ``build/eco/src/`` and never to the checkout. The stages are
+listed below.
+
+=================== =======================================================================
+Target              Work
+=================== =======================================================================
+``eco-source``      patched copy, its test cases regenerated from the patched model
+``synth-eco``       the patched top, synthesized by ``flow/synth.sh`` with the top's settings
+``delta-eco``       ``flow/eco_delta.py``: new registers (names absent from release 1.2's
+                    netlist), changed registers (whose fan-in reaches a new register), and
+                    the fan-in of both copied from the new netlist back to registers, ports
+                    and macro pins
+``eco``             ``flow/eco_function.tcl`` on release 1.2's ``final.odb``
+``final-eco``       final database, netlist, SPEF at three corners and merged GDS
+``signoff-eco``     ``signoff run signoff/alder_cce_eco.toml``
+``checks-eco``      scan shift, bank latency, reset, register file bench, flat timing and
+                    insertion on the ECO'd top
+=================== =======================================================================
+
+The ECO stage reads release 1.2's final top database and locks every cell
+in it. It adds the delta's cells with the scan twin of each new register,
+takes each new cell to the mean of the pins that it connects, and reconnects
+the changed registers' inputs. The gates that then reach nothing are swept,
+back from those inputs only, with their repair buffers and diodes. Every
+start net that the new logic reads feeds it through a buffer of its own, and
+every start pin that it drives takes a buffer beside it, so that design and
+timing repair can size and buffer the new logic without touching a start
+cell or a start net. Each new register joins the clock leaf of the nearest
+start register on the same clock, and the new registers go into the top's
+chain between two neighbours on that clock. The detailed placer then places
+only the new cells. Only the nets whose pins changed lose their wires, the
+incremental global route gives them guides, and the detailed router, the
+antenna rounds and the fill follow. The stage fails if a start cell moved.
+
+The ECO's sign-off configuration, ``signoff/alder_cce_eco.toml``, includes
+the top's locked limits unchanged. Its design description is the patched
+copy's, so that the ``rtl`` check proves the ECO netlist against the new
+RTL and the bench is the patched bench, and its ``synth`` file is the
+resynthesized top, against which ``equiv`` proves the ECO netlist. Its
+``[frozen]`` table starts from release 1.2's final database and keeps the
+pins, their order, the outline, the placement and the clock tree, with the
+new registers and the swept cells excepted. Its goals were set from the
+delta before the ECO run.
+
+7.2 Checks
+----------
+
+A later ECO of this kind follows the same steps. The delta script fails on a
+removed register, on a new register read by an output or a macro, and on a
+constant or an undriven bit in a copied cone. A register whose function
+changes without reading a new register is not in the delta, and the
+sign-off ``equiv`` check then fails. The copied cones repeat logic that start
+cells already form, such as the register address decoder, because the
+start cells are kept as they are.
