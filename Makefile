@@ -284,8 +284,9 @@ pictures:
 pictures-eco:
 	mkdir -p build/pictures
 	$(call orfs,alder_cce_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_WIDTH=700 PICTURE_FILE=$(CURDIR)/build/pictures/alder_cce_eco_final.png \
-	  PICTURE_AREA_FILE=$(CURDIR)/build/pictures/alder_cce_eco_cells.png
+	  PICTURE_BOXES=$(CURDIR)/build/pictures/alder_cce_eco_boxes.txt
+	$${PYTHON_EXE:-python3} flow/eco_picture.py build/pictures/alder_cce_eco_boxes.txt \
+	  build/pictures/alder_cce_eco_final.png build/pictures/alder_cce_eco_cells.png
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -551,7 +551,7 @@ foreach inst $order {
 }
 feed_start_pin $after_scd $net
 set chain_lines [linsert $chain_lines [expr {$best + 1}] \
-  {*}[lmap inst $order {list flop [$inst getName]}]]
+  {*}[lmap inst $order {string cat "flop " [$inst getName]}]]
 set handle [open [stage_file scan_chains.txt] w]
 foreach line $chain_lines {
   if {[string match "# Scan chains*" $line]} {

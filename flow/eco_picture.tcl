@@ -1,42 +1,38 @@
 # =============================================================================
-# eco_picture.tcl : layout pictures with the functional ECO's cells marked
+# eco_picture.tcl : outlines of the ECO'd top's cells, for its picture
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
 read_db [stage_file final.odb]
-set ::env(QT_QPA_PLATFORM) offscreen
 
-# The delta's cells, its buffers and the new registers, by the names that
-# the ECO stage gives them
+# The delta's cells, the ECO's buffers and the new registers, by the names
+# that the ECO stage gives them. The viewer's highlights do not reach its
+# saved images, so flow/eco_picture.py draws the picture from this list.
 set pattern {^(eco_cell_[0-9]+|eco_buffer_[0-9]+|u_regfile/sat_count.*)$}
-select -type Inst -name $pattern -highlight 0
-
-# Their extent, with a margin of a fifth on each side
-set found 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp $pattern [$inst getName]]} {
+set block [ord::get_db_block]
+set handle [open $::env(PICTURE_BOXES) w]
+set box [$block getDieArea]
+puts $handle [format "die %.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+set marked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *fill* [$master getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  if {!$found} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[regexp $pattern [$inst getName]]} {
+    set kind eco
+    incr marked
+  } else {
+    set kind cell
   }
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
-  incr found
+  set box [$inst getBBox]
+  puts $handle [format "%s %.3f %.3f %.3f %.3f" $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-if {!$found} {
+close $handle
+if {!$marked} {
   error "eco_picture: no ECO cell in [stage_file final.odb]"
 }
-set margin [expr {max($x1 - $x0, $y1 - $y0) / 5}]
-set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] \
-  [um [expr {$x1 + $margin}]] [um [expr {$y1 + $margin}]]]
-puts [format "eco_picture: %d cells within %.1f x %.1f um" $found [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
-
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $::env(PICTURE_FILE)
-save_image -width $::env(PICTURE_WIDTH) -area $area -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $::env(PICTURE_AREA_FILE)
+puts "eco_picture: $marked ECO cells in $::env(PICTURE_BOXES)"

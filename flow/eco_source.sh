@@ -19,7 +19,10 @@ if [ ${#patches[@]} -eq 0 ]; then
   exit 1
 fi
 
-# Sources of the frozen release
+# Sources of the frozen release. The copy is built beside the old one and
+# swapped in at the end, since a sign-off run may be reading the old one.
+final=$copy
+copy=$final.new
 rm -rf "$copy"
 mkdir -p "$copy"
 cp -a design.json designs rtl tb tests model sim flow constraints signoff "$copy"/
@@ -40,10 +43,10 @@ fi
 # The sign-off configuration reads the patched design from the project's
 # root, so its description names the copy's files, and every bench run
 # reads the copy's cases
-python3 - "$copy" <<'PYTHON'
+python3 - "$copy" "$final" <<'PYTHON'
 import json, sys
-copy = sys.argv[1]
-with open(f"{copy}/design.json") as handle:
+work, copy = sys.argv[1:]
+with open(f"{work}/design.json") as handle:
     design = json.load(handle)
 inside = lambda path: f"{copy}/{path}"
 design["files"] = [inside(path) for path in design["files"]]
@@ -53,7 +56,6 @@ bench["files"] = [inside(path) for path in bench["files"]]
 bench["inc"] = [inside(path) for path in bench["inc"]]
 bench["data"] = [inside(path) for path in bench["data"]]
 bench["plusargs"] = [f"{run} +case_dir={copy}/tests/cases" for run in bench["plusargs"]]
-
 design["model"] = inside(design["model"])
 design["flow"]["config"] = inside(design["flow"]["config"])
 design["flow"]["sdc"] = [inside(path) for path in design["flow"]["sdc"]]
@@ -66,4 +68,10 @@ PYTHON
 mkdir -p "$copy/build"
 ln -sfn "$root/build/flow" "$copy/build/flow"
 ln -sfn "$root/build/alder_lane" "$copy/build/alder_lane"
-echo "eco_source: ${#patches[@]} patches applied in $copy"
+rm -rf "$final.old"
+if [ -e "$final" ]; then
+  mv "$final" "$final.old"
+fi
+mv "$copy" "$final"
+rm -rf "$final.old"
+echo "eco_source: ${#patches[@]} patches applied in $final"
