@@ -263,8 +263,9 @@ the reason for none, and what covers it.
      - moderate
      - Interface section 2.4 states both. ``test=sat_count`` aborts a run in
        CALIBRATE while the lanes report and checks that the count holds.
-       Whether a lane reports while it is cleared was not traced, so the
-       mask may not be visible at the ports, and a mutant that drops it can
+       A lane holds ``sts_saturated`` low while it is cleared, so only a
+       report already on its way when a clear begins meets the mask. No
+       test places one there, and a mutant that drops the mask can
        survive.
      - ``test=sat_count``.
    * - E9

@@ -614,6 +614,12 @@ every corner in record 22: setup +0.137 ns at ss (the lane's own path),
 hold +0.057 ns at ff and +0.076 ns at tt, from the top's crossbar into lane
 0's port registers.
 
+On the ECO'd top of record 23, read the same way, the lane clock pins
+arrive at 2.13-2.19 ns at ss (1.21-1.24 at tt, 0.80-0.82 at ff), up to
+0.03 ns later, and the latest lane flop at 5.492 ns at ss. The SRAM and top
+flip-flop figures are unchanged to 0.01 ns, and flat timing passes with
++0.137 ns of setup and +0.054 ns of hold at ff.
+
 The earlier builds read as follows. Release 1.1, run record 19:
 
 =============================== ========= ========= =========

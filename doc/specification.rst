@@ -604,4 +604,10 @@ First entry column        The row scheduler sets a packet's first entry column
                           packet assertion on every lane, and the lane proof of
                           the ring's rules could not hold. Both levels were built
                           again (record 19).
+Saturation count          Release 1.3 adds SAT_COUNT, since ERROR bit 0 gives
+                          software no magnitude by which to choose NOISE_SHIFT
+                          and CAL_SHIFT. The change is the patch set in
+                          ``eco/`` (register file, sequencer, top wiring) and is
+                          built as a functional ECO on release 1.2's routed top,
+                          whose RTL and scripts stay unchanged (record 23).
 ========================= ==========================================================

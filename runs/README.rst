@@ -84,6 +84,10 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 22e    alder_lane   sign-off        +0.137     0          +0.100 0        0     416,428 (54%)          22_release
 22f    alder_cce    sign-off        +0.938     0          +0.085 0        0     296,370 own cells      22_release
 22g    both         flat timing     +0.137     0          +0.057 --       --    --                     22_release
+23a    alder_cce    ECO (no repair) -4.965     not kept   -0.029 0        n/r   not kept               23_eco
+23b    alder_cce    ECO (repair)    -0.235     -0.235     -0.028 0        n/r   not kept               23_eco
+23c    alder_cce    ECO (build)     +0.622     0          -0.031 0        n/r   not kept               23_eco
+23d    alder_cce    sign-off (ECO)  +0.934     0          +0.085 0        0     300,219 own cells      23_eco
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -155,3 +159,10 @@ pins over the slew limit on one net (1.048 ns); runs 22e and 22f are SIGNOFF
 PASS, with both release runs passing, and run 22f's setup and hold rest on
 the SRAM's typical-only model. Run 22g's hold is read at ff (+0.076 ns at
 tt).
+
+Runs 23a to 23d are release 1.3's functional ECO (SAT_COUNT) on the build
+of release 1.2, the clone of runs 22d to 22g. Runs 23a to 23c are the ECO
+stage's own extraction with the kit's rule sets, in the flow SDC, whose hold
+at ff carries the 0.22 ns at the lane clock pins and reads a start path.
+Run 23d is the sign-off of the ECO configuration; its setup and hold rest on
+the SRAM's typical-only model. Run 23b's TNS is its one failing endpoint.

@@ -13,6 +13,20 @@ alder_cce,setup_slack_ns,0.938199
 alder_cce,synth_cells,21757
 alder_cce,timed_endpoints,21424
 alder_cce,wire_length_um,2.64406e+06
+alder_cce-eco,bench_sample_cycles,163.41
+alder_cce-eco,bench_sweep_cycles,32600.4
+alder_cce-eco,cell_area_um2,300219
+alder_cce-eco,core_area_um2,8.1476e+06
+alder_cce-eco,die_area_um2,8.26653e+06
+alder_cce-eco,excepted_endpoints,0
+alder_cce-eco,exceptions,2
+alder_cce-eco,hold_slack_ns,0.08518
+alder_cce-eco,period_ns,12.2
+alder_cce-eco,power_mw,268.081
+alder_cce-eco,setup_slack_ns,0.934167
+alder_cce-eco,synth_cells,21815
+alder_cce-eco,timed_endpoints,21488
+alder_cce-eco,wire_length_um,2.68458e+06
 alder_lane,bench_sample_cycles,163.41
 alder_lane,bench_sweep_cycles,32600.4
 alder_lane,cell_area_um2,416428

@@ -46,6 +46,20 @@ Release 1.2 fixes, against release 1.1:
 - The specification, section 6.2, bounds how long the top's own traffic
   holds a lane's output credits back.
 
+**Release 1.3** is in progress and not declared. It adds the register
+SAT_COUNT (0x0C), the number of the lanes' saturation reports in a run
+(interface, section 2.4), as a functional ECO on release 1.2's routed top:
+the patch set in `eco/` is applied to a copy of the sources, and
+`flow/eco_function.tcl` adds the resynthesized delta (401 cells) to release
+1.2's final database with no start cell moved (integration notes, section
+7). On the build of release 1.2, the ECO'd top's sign-off configuration
+(`signoff/alder_cce_eco.toml`, frozen on release 1.2's database) is
+SIGNOFF PASS, with setup +0.934 ns at ss and hold +0.085 ns at ff
+(estimates), 571 cells added, 139 removed and 1,170 nets rerouted, and the
+project's checks pass on the ECO'd top (run record 23, ECO scripts of
+commit cdc78c9). The release itself waits for one `make signoff` from an empty
+`build/` and the release run of the ECO configuration, which were not run.
+
 Release 1.1 (commit 3754f85, run record 19) fixes release 1.0's fault: a
 lane whose output credits are held back can give a packet's first entry a
 stale column (run record 19). No run of the top's bench reaches it, and the
@@ -119,8 +133,26 @@ Closed:
   (0.073 ns and 5.477 ns, runs/22).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at three
   corners, netlists and SDCs of both levels (integration notes, section 6).
+- Release 1.3's SAT_COUNT ECO on release 1.2's build: the patch set in
+  `eco/` with its reviewed plan (design review, section 2), the ECO stage
+  and its sign-off configuration, SIGNOFF PASS with the frozen placement,
+  pins and clock tree of release 1.2 and the goals met, and the project's
+  checks on the ECO'd top (runs/23). The new bench run `test=sat_count` and
+  the register file unit bench fail on release 1.2's RTL (Tests, section 5).
 
 Open:
+- Release 1.3 is not declared: one `make signoff` from an empty `build/`
+  (lane, release 1.2's top and the ECO'd top) and `signoff run --release`
+  on the ECO configuration have not run. Run record 23's build is a clone
+  continued from release 1.2's.
+- The ECO rerouted 1,170 nets against its goal of 1,203: every start net
+  that a new buffer, clock leaf or scan link joins is routed again in whole,
+  and the router changed 281 more. The lane clock pins of the ECO'd top
+  arrive up to 0.03 ns later at ss, and its latest lane flop 5.492 ns after
+  the edge, 0.008 ns inside the 5.5 ns target; the cause was not traced.
+- The ECO's copied cones repeat start logic (the address decoder), and
+  SAT_COUNT's clear mask acts only on a report already on its way when a
+  clear begins, which no test produces (design review, E7 and E8).
 - The timing views (Liberty) of both levels carry no on-chip variation and
   no clock transition: on the lane they read hold 0.089 ns (ff) and
   0.135 ns (tt) better than the derated requirement at a ring input
@@ -153,12 +185,14 @@ the sky130A kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration: model and unit checks, the sign-off function checks (bench, mutants, coverage) at both levels, the lane's placement with the floorplan check and its fault test, and early sign-off runs of both levels |
+| `make test` | the continuous integration: model and unit checks (the ECO's register file bench included), the sign-off function checks (bench, mutants, coverage) at both levels and the ECO's bench and coverage, the lane's placement with the floorplan check and its fault test, and early sign-off runs of both levels |
 | `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; the lane takes its timing ECO stage (`LANE_FINAL_SOURCE=route` takes its routed database) and the top its ECO stage for antennas and slew misses (`TOP_FINAL_SOURCE=route` takes the routed one) |
-| `make handoff` | the hand-off views of both levels under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on both levels (the lane's while the top is built), the scan shift, bank latency and reset simulations, flat timing and the insertion report; 2 h 20 min in run record 19 |
+| `make eco`, `make final-eco` | release 1.3's functional ECO on the top's final database, and the ECO'd top's final database, netlist, parasitics and GDS under `build/alder_cce_eco/` |
+| `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of the lane and of the ECO'd top |
+| `make signoff` | every level from a clean checkout to GDS and the ECO, `signoff run --record` on the lane, the top and the ECO'd top, the scan shift, bank latency and reset simulations, flat timing and the insertion report on the top and on the ECO'd top (`make checks-eco`); 3 h 32 min without the ECO in run record 22 |
+| `make pictures-eco` | pictures of the ECO'd top with the ECO's cells marked |
 | `make pictures` | routed layout pictures of both final databases under `build/pictures/` |
-| `tb/run_bench.sh` | the testbench's ten runs, with a table of times |
+| `tb/run_bench.sh` | the testbench's ten runs, with a table of times; eleven in the ECO's patched copy (`build/eco/src/`) |
 | `python3 tests/mutants/prove.py` | the equivalence proofs of the top's control survivors, the ring's rules at the lanes' ports and the lanes' side of them |
 | `tests/unit/run_lane.sh` | the lane unit bench, each lane with its output credits on time and held back |
 | `flow/run_flat.sh timing`, `flow/run_flat.sh insertion` | flat timing and clock insertion of both levels from their sign-off outputs |
