@@ -180,8 +180,8 @@ Open:
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and
-the sky130A kit in `$PDK_ROOT`.
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU
+`patch` (for the ECO's patch set), and the sky130A kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
