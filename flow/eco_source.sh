@@ -44,7 +44,7 @@ fi
 # root, so its description names the copy's files, and every bench run
 # reads the copy's cases
 python3 - "$copy" "$final" <<'PYTHON'
-import json, sys
+import json, os, sys
 work, copy = sys.argv[1:]
 with open(f"{work}/design.json") as handle:
     design = json.load(handle)
@@ -59,7 +59,7 @@ bench["plusargs"] = [f"{run} +case_dir={copy}/tests/cases" for run in bench["plu
 design["model"] = inside(design["model"])
 design["flow"]["config"] = inside(design["flow"]["config"])
 design["flow"]["sdc"] = [inside(path) for path in design["flow"]["sdc"]]
-with open(f"{copy}/../design.json", "w") as handle:
+with open(os.path.join(os.path.dirname(copy), "design.json"), "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PYTHON
