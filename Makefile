@@ -211,7 +211,7 @@ final-top: $(TOP_FINAL_SOURCE)-top final-lane
 ECO_TOP     := build/alder_cce_eco
 ECO_SOURCE  := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := design.json $(shell find designs rtl tb tests model sim flow constraints signoff -type f 2>/dev/null | sort)
+ECO_COPIED  := design.json $(shell find designs rtl tb tests model sim flow constraints signoff -type f -not -path '*/__pycache__/*' 2>/dev/null | LC_ALL=C sort)
 ECO_LIBS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
                $(VIEWS)/$(SRAM).lib $(LANE)/alder_lane_typical.lib
 
