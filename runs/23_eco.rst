@@ -183,6 +183,14 @@ the fill. The worst setup path (``out_ready`` into the formatter's
 ``out_data[6]``) and hold path (within the formatter's norm table) are
 release 1.2's.
 
+A release run of the ECO configuration on the same build (``signoff run
+--release -j 4``, 34 minutes) passed with every check, the record of the
+main figures against ``runs/signoff.csv`` included
+(``runs/signoff_23/alder_cce_eco_release.txt``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alder_cce-eco: 31 passed; not applicable: lock, rebuilt, faults
+
 5 Project checks on the ECO'd top
 =================================
 
@@ -227,8 +235,9 @@ whose pins changed; which of them moved the lane pins was not traced.
 * Release 1.3 is not declared. One ``make signoff`` from an empty
   ``build/`` must give SIGNOFF PASS for the lane, release 1.2's top and the
   ECO'd top, the project's checks must pass on the ECO'd top, and
-  ``signoff run --release`` must pass on the ECO configuration. This build
-  is a clone continued from record 22's, and its ECO stages ran in it.
+  ``signoff run --release`` must pass on the ECO configuration after it.
+  This build is a clone continued from record 22's, and its ECO stages ran
+  in it, so its release run (section 4) does not stand for that one.
 * ``nets_rerouted`` read 1,170 against the goal's 1,203. The 714 nets whose
   pins changed include every start net that an isolation buffer, a clock
   leaf or the scan chain joins, whose whole wiring is routed again, and the

@@ -57,8 +57,9 @@ the patch set in `eco/` is applied to a copy of the sources, and
 SIGNOFF PASS, with setup +0.934 ns at ss and hold +0.085 ns at ff
 (estimates), 571 cells added, 139 removed and 1,170 nets rerouted, and the
 project's checks pass on the ECO'd top (run record 23, ECO scripts of
-commit cdc78c9). The release itself waits for one `make signoff` from an empty
-`build/` and the release run of the ECO configuration, which were not run.
+commit cdc78c9). A release run of the ECO configuration on that build
+passed too. The release itself waits for one `make signoff` from an empty
+`build/` and the release run after it, which were not run.
 
 Release 1.1 (commit 3754f85, run record 19) fixes release 1.0's fault: a
 lane whose output credits are held back can give a packet's first entry a
