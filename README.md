@@ -92,6 +92,7 @@ build of release 1.2.
 | Lane clock pins (release 1.2 target) | within 0.15 ns at every corner; worst flop at most 5.5 ns at ss | 0.073 / 0.042 / 0.027 ns at ss / tt / ff; 5.477 ns | `flow/run_flat.sh insertion`, runs/22 |
 | IR drop | at most 1.5% | 0.011% (lane), 0.043% (top, estimate) | sign-off, runs/22 |
 | Scan chains | ten, shift without error | PASS on the final netlists | `tests/scan`, runs/22 |
+| ECO'd top (release 1.3, not declared) | no start cell moved, at most 802 cells added, at most 1,203 nets rerouted; setup at least +0.5 ns, hold at least +0.05 ns | 0 moved, 571 added, 1,170 rerouted; +0.934 ns / +0.085 ns (estimate); SIGNOFF PASS | sign-off of `alder_cce-eco`, runs/23 (release 1.2's build) |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
 14,000 in the top. Nothing was padded or cut. The specification, section
