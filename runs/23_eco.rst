@@ -226,8 +226,14 @@ The flat hold path is the same as release 1.2's, from the crossbar's
 3 ps later. The lane clock pins arrive up to 0.03 ns later at ss, and the
 latest lane flop 5.492 ns after the clock edge, 0.008 ns inside the 5.5 ns
 target of release 1.2's balanced lane clocks. The new registers load five
-leaves of the register tree, and the router changed 281 nets besides those
-whose pins changed; which of them moved the lane pins was not traced.
+leaves of the register tree, and the detailed router changed 281 nets
+besides those whose pins changed. Among them are 24 clock nets that gained
+no pin (29 clock nets changed, five of them the new registers' leaves), the
+lane trunk's first net ``early_clock_net_0`` (68 wire records in release
+1.2, 100 here) and three level-2 nets of the register tree among them (``runs/signoff_23/clock_nets.tcl`` and its output), which
+is where the lane pins' delay moved; the delay of each net was not read.
+Holding them would need the changed nets routed in a session of their own,
+with every other net's wiring kept as special wires, which was not tried.
 
 6 Not done
 ==========
@@ -241,7 +247,7 @@ whose pins changed; which of them moved the lane pins was not traced.
 * ``nets_rerouted`` read 1,170 against the goal's 1,203. The 714 nets whose
   pins changed include every start net that an isolation buffer, a clock
   leaf or the scan chain joins, whose whole wiring is routed again, and the
-  router changed 281 more.
+  router changed 281 more, 24 clock nets among them (section 5).
 * The copied cones repeat start logic (the address decoder), and the
   delta finds no changed register that does not read a new one; ``equiv``
   covers the latter (design review, E7).

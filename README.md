@@ -151,7 +151,9 @@ Open:
   that a new buffer, clock leaf or scan link joins is routed again in whole,
   and the router changed 281 more. The lane clock pins of the ECO'd top
   arrive up to 0.03 ns later at ss, and its latest lane flop 5.492 ns after
-  the edge, 0.008 ns inside the 5.5 ns target; the cause was not traced.
+  the edge, 0.008 ns inside the 5.5 ns target. The detailed router rerouted
+  24 clock nets that gained no pin, the lane trunk's first net among
+  them (record 23, section 5); holding other nets' wiring was not tried.
 - The ECO's copied cones repeat start logic (the address decoder), and
   SAT_COUNT's clear mask acts only on a report already on its way when a
   clear begins, which no test produces (design review, E7 and E8).
