@@ -730,8 +730,10 @@ RTL and the bench is the patched bench, and its ``synth`` file is the
 resynthesized top, against which ``equiv`` proves the ECO netlist. Its
 ``[frozen]`` table starts from release 1.2's final database and keeps the
 pins, their order, the outline, the placement and the clock tree, with the
-new registers and the swept cells excepted. Its goals were set from the
-delta before the ECO run.
+new registers and the swept cells excepted. Its goals come from the delta:
+no start cell moved, at most twice the delta added, and at most three
+rerouted nets for each delta cell, a bound raised from 600 after a trial of
+the stage (run record 23).
 
 7.2 Checks
 ----------

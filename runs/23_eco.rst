@@ -32,10 +32,11 @@ No other register reads a new one. The 385 gates are the two cones as the
 new netlist has them: the count's adder and clear, and the whole read
 multiplexer of bits 15 to 0, address decoder included. The start cells that
 form the same decoder stay, since they also drive bits 31 to 16 and the
-write decoder. The goals of the ECO's sign-off configuration were set from
-the delta before the first trial: ``cells_moved`` 0, ``cells_added`` at most
-802 (twice the delta) and ``nets_rerouted`` at most 1,203 (three nets for
-each delta cell).
+write decoder. The goals ``cells_moved`` 0 and ``cells_added`` at most 802
+(twice the delta) were set from the delta before the first trial, with
+``nets_rerouted`` at most 600. That bound was raised to 1,203 (three nets
+for each delta cell) after trial 3 had rerouted 685 nets whose pins changed
+and changed 302 more, so it was not set before the ECO's first run.
 
 2 Trials of the ECO stage
 =========================

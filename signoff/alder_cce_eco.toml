@@ -76,9 +76,10 @@ except = [
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
-# Set from the resynthesized delta of 401 cells before the ECO run: no start
-# cell moves, at most twice the delta is added, and at most three nets for
-# each delta cell are rerouted.
+# From the resynthesized delta of 401 cells: no start cell moves, at most
+# twice the delta is added, and at most three nets for each delta cell are
+# rerouted. The last bound replaced one of 600 after a trial of the ECO
+# stage (run record 23, section 1).
 [[goal]]
 figure = "cells_moved"
 max    = 0

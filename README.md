@@ -147,7 +147,8 @@ Open:
   (lane, release 1.2's top and the ECO'd top) and `signoff run --release`
   on the ECO configuration have not run. Run record 23's build is a clone
   continued from release 1.2's.
-- The ECO rerouted 1,170 nets against its goal of 1,203: every start net
+- The ECO rerouted 1,170 nets against its goal of 1,203, a bound raised
+  from 600 after a trial of the ECO stage (record 23, section 1): every start net
   that a new buffer, clock leaf or scan link joins is routed again in whole,
   and the router changed 281 more. The lane clock pins of the ECO'd top
   arrive up to 0.03 ns later at ss, and its latest lane flop 5.492 ns after
