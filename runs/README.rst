@@ -88,6 +88,11 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 23b    alder_cce    ECO (repair)    -0.235     -0.235     -0.028 0        n/r   not kept               23_eco
 23c    alder_cce    ECO (build)     +0.622     0          -0.031 0        n/r   not kept               23_eco
 23d    alder_cce    sign-off (ECO)  +0.934     0          +0.085 0        0     300,219 own cells      23_eco
+24a    alder_lane   sign-off        +0.137     0          +0.100 0        0     416,428 (54%)          24_release
+24b    alder_cce    sign-off        +0.938     0          +0.085 0        0     296,370 own cells      24_release
+24c    alder_cce    ECO (build)     +0.622     0          -0.031 0        n/r   not kept               24_release
+24d    alder_cce    sign-off (ECO)  +0.934     0          +0.085 0        0     300,219 own cells      24_release
+24e    both         flat timing     +0.137     0          +0.054 --       --    --                     24_release
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -166,3 +171,13 @@ stage's own extraction with the kit's rule sets, in the flow SDC, whose hold
 at ff carries the 0.22 ns at the lane clock pins and reads a start path.
 Run 23d is the sign-off of the ECO configuration; its setup and hold rest on
 the SRAM's typical-only model. Run 23b's TNS is its one failing endpoint.
+
+Runs 24a to 24e are release 1.3: one ``make signoff`` from an empty
+``build/`` in a fresh clone of 24075ac. Run 24b is release 1.2's top of that
+build, and runs 24c to 24e are the ECO'd top. Run 24c is the ECO stage's own
+extraction with the kit's rule sets, in the flow SDC, whose hold at ff
+carries the 0.22 ns at the lane clock pins and reads a start path. Runs 24b
+and 24d rest on the SRAM's typical-only model. Run 24e is flat timing of
+the lanes and the ECO'd top, with hold read at ff (+0.069 ns at tt). Every
+netlist and parasitics file of runs 24a to 24e is byte-identical to that of
+runs 22e, 22f and 23c to 23d.
