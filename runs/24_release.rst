@@ -121,9 +121,10 @@ Bench, all runs              37.1 s        36.6 s            43.6 s
 ============================ ============= ================= =================
 
 The bench of the ECO'd top has eleven runs, and the sign-off's bench check
-measured them at 43.6 s together, in a run with other checks beside it
-(41 s in record 23's sign-off); the check passes with a note that over
-40 s makes gatesim and mutants slow. The change asks for the new run
+measured them at 43.6 s together (41 s in record 23's sign-off, 43 s in
+the continuous integration's run of f78e22d, where only four checks run);
+the check passes with a note that over 40 s makes gatesim and mutants
+slow. The change asks for the new run
 within the 40 s of all runs together, which this figure misses by 3.6 s
 (section 7).
 
@@ -249,9 +250,9 @@ content is the same as record 23's, since every figure is.
 ===================
 
 * The ECO'd top's bench, eleven runs, took 43.6 s in the sign-off's bench
-  check (41 s in record 23's), over the 40 s of all runs together that the
-  change asks for. The check passes with a note. Its time was measured with
-  other checks running beside it; the runs were not shortened.
+  check (41 s in record 23's, 43 s in the continuous integration), over the
+  40 s of all runs together that the change asks for. The check passes with
+  a note. The runs were not shortened, and which run grew was not read.
 * ``nets_rerouted`` is 1,170 against the goal's 1,203, a bound raised from
   600 after a trial of the ECO stage (record 23, section 1). The router
   changes 281 nets whose pins did not change, 24 clock nets among them;

@@ -22,8 +22,8 @@ file bench. The build is one `make signoff` from an empty `build/` in a
 fresh clone, with no stage carried over (5 h 09 min). The figures below come
 from run record 24 (`runs/24_release.rst`). Release 1.3's hand-off is the
 lane of release 1.2 and the ECO'd top; its netlists, parasitics and views
-are byte-identical to those of run record 23's build (the picture above
-is that build's, and the same file as this one's).
+are byte-identical to those of run record 23's build, and so is the
+picture above, which was committed from that build.
 
 Release 1.3 adds, against release 1.2:
 - The read-only register SAT_COUNT (0x0C), the number of the lanes'
@@ -166,8 +166,9 @@ Closed:
 
 Open:
 - The ECO'd top's eleven bench runs took 43.6 s together in its sign-off's
-  bench check (record 24, section 3), over the 40 s that the change asks
-  for; the check passes with a note, and the runs were not shortened.
+  bench check (record 24, section 3; 43 s in the continuous integration),
+  over the 40 s that the change asks for; the check passes with a note, and
+  the runs were not shortened.
 - The ECO rerouted 1,170 nets against its goal of 1,203, a bound raised
   from 600 after a trial of the ECO stage (record 23, section 1): every start net
   that a new buffer, clock leaf or scan link joins is routed again in whole,
