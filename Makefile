@@ -11,7 +11,7 @@ TOP_THREADS := 8
 export THREADS
 
 # A level's thread count: $(call threads,LEVEL)
-threads = $(if $(filter alder_cce alder_cce_eco,$(1)),$(TOP_THREADS),$(THREADS))
+threads = $(if $(filter alder_cce,$(1)),$(TOP_THREADS),$(THREADS))
 
 LANE  := build/alder_lane
 TOP   := build/alder_cce
@@ -80,8 +80,7 @@ done
 
 .PHONY: pictures views synth-lane floorplan-lane place-lane cts-lane groute-lane route-lane final-lane \
         abstract-lane-views abstract-lane synth-top floorplan-top place-top cts-top groute-top \
-        route-top eco-lane eco-top final-top handoff signoff signoff-lane signoff-top check-floorplan test-check-floorplan ci-flow \
-        eco-source synth-eco delta-eco eco final-eco signoff-eco checks-eco pictures-eco
+        route-top eco-lane eco-top final-top handoff signoff signoff-lane signoff-top check-floorplan test-check-floorplan ci-flow
 
 # -----------------------------------------------------------------------------
 # SRAM views for the flow
@@ -203,73 +202,27 @@ final-top: $(TOP_FINAL_SOURCE)-top final-lane
 	$(call final,alder_cce,$(TOP_FINAL_SOURCE),$(LANE)/final.gds)
 
 # -----------------------------------------------------------------------------
-# Functional ECO on the top
-# -----------------------------------------------------------------------------
-# Release 1.3 adds SAT_COUNT to release 1.2's routed top. The change is the
-# patch set in eco/, which is applied to a copy of the sources and never to
-# the checkout, so that the stages above still build release 1.2.
-ECO_TOP     := build/alder_cce_eco
-ECO_SOURCE  := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := design.json $(shell find designs rtl tb tests model sim flow constraints signoff -type f -not -path '*/__pycache__/*' 2>/dev/null | LC_ALL=C sort)
-ECO_LIBS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-               $(VIEWS)/$(SRAM).lib $(LANE)/alder_lane_typical.lib
-
-# The patched design's RTL files, once the copy exists
-eco_rtl = $$(python3 -c 'import json, sys; print(*("$(ECO_SOURCE)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)
-
-eco-source:
-	mkdir -p build/eco
-	$(RUN_STAGE) build/eco/source.stamp --in flow/eco_source.sh $(ECO_PATCHES) $(ECO_COPIED) \
-	  --out $(ECO_SOURCE)/design.json build/eco/design.json -- flow/eco_source.sh
-
-# The release's synthesis script and settings, run in the copy
-synth-eco: eco-source views
-	mkdir -p $(ECO_TOP)
-	$(RUN_STAGE) $(ECO_TOP)/synth.stamp --in flow/synth.sh flow/alder_cce/config.mk flow/alder_cce/canonicalize.tcl \
-	  $(TOP_SDC) $(TOP_VIEWS) $(ECO_SOURCE)/design.json $(eco_rtl) --out $(ECO_TOP)/synth.v -- \
-	  sh -c 'cd $(ECO_SOURCE) && flow/synth.sh alder_cce && cp build/alder_cce/synth.v $(CURDIR)/$(ECO_TOP)/synth.v'
-
-# New and changed registers with their fan-in, against release 1.2's netlist
-delta-eco: synth-eco synth-top abstract-lane
-	$(RUN_STAGE) $(ECO_TOP)/delta.stamp --in flow/eco_delta.py $(TOP)/synth.v $(ECO_TOP)/synth.v $(ECO_LIBS) \
-	  --out $(ECO_TOP)/delta.tcl -- python3 flow/eco_delta.py --start $(TOP)/synth.v --new $(ECO_TOP)/synth.v \
-	  --top alder_cce $(addprefix --liberty ,$(ECO_LIBS)) --out $(ECO_TOP)/delta.tcl
-
-eco: delta-eco final-top
-	$(RUN_STAGE) $(ECO_TOP)/eco.stamp --in flow/eco_function.tcl flow/common.tcl flow/extract.tcl \
-	  flow/alder_cce/config.mk flow/alder_cce_eco/config.mk $(TOP_SDC) $(TOP)/final.odb $(TOP)/scan_chains.txt \
-	  $(ECO_TOP)/delta.tcl $(TOP_VIEWS) $(LANE_VIEWS) --out $(ECO_TOP)/eco.odb $(ECO_TOP)/scan_chains.txt -- \
-	  $(call orfs,alder_cce_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(CURDIR)/$(TOP)/final.odb ECO_DELTA=$(CURDIR)/$(ECO_TOP)/delta.tcl \
-	  ECO_CHAINS_IN=$(CURDIR)/$(TOP)/scan_chains.txt
-
-final-eco: eco final-lane
-	$(call final,alder_cce_eco,eco,$(LANE)/final.gds)
-
-# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level. The
-# top's views are release 1.3's, from the ECO database, and are timed with the
-# routed lane's.
+# top's views are timed with the routed lane's.
 HANDOFF := build/handoff
 
-handoff: final-eco abstract-lane
+handoff: final-top abstract-lane
 	mkdir -p $(HANDOFF)/alder_lane $(HANDOFF)/alder_cce/views
 	for corner in slow fast typical; do \
 	  $(RUN_STAGE) $(HANDOFF)/alder_cce/views/abstract_$$corner.stamp \
-	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce_eco/config.mk $(TOP_SDC) $(ECO_TOP)/final.odb \
-	      $(ECO_TOP)/final.spef $(ECO_TOP)/final_$$corner.spef $(LANE)/alder_lane_$$corner.lib \
+	    --in flow/abstract.tcl flow/common.tcl flow/alder_cce/config.mk $(TOP_SDC) $(TOP)/final.odb \
+	      $(TOP)/final.spef $(TOP)/final_$$corner.spef $(LANE)/alder_lane_$$corner.lib \
 	    --out $(HANDOFF)/alder_cce/views/alder_cce_$$corner.lib $(HANDOFF)/alder_cce/views/alder_cce.lef -- \
-	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce_eco) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    env LANE_VIEWS_DIR=$(CURDIR)/$(LANE) $(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final \
 	      ABSTRACT_DIR=$(CURDIR)/$(HANDOFF)/alder_cce/views || exit 1; \
 	done
 	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final_*.spef $(LANE)/alder_lane.lef \
 	  $(LANE)/alder_lane_slow.lib $(LANE)/alder_lane_fast.lib $(LANE)/alder_lane_typical.lib \
 	  constraints/alder_lane_*.sdc $(HANDOFF)/alder_lane/
-	cp $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/final_*.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_*.spef $(HANDOFF)/alder_cce/views/alder_cce.lef \
 	  $(HANDOFF)/alder_cce/views/alder_cce_*.lib constraints/alder_cce_*.sdc $(HANDOFF)/alder_cce/
 
 # Routed layout pictures of the final databases, for doc/figures
@@ -279,14 +232,6 @@ pictures:
 	  $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_WIDTH=$$(if [ $$level = alder_cce ]; then echo 700; else echo 900; fi) PICTURE_FILE=$(CURDIR)/build/pictures/$${level}_final.png || exit 1; \
 	done
-
-# The ECO'd top with the delta's cells marked, whole and around the cells
-pictures-eco:
-	mkdir -p build/pictures
-	$(call orfs,alder_cce_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_BOXES=$(CURDIR)/build/pictures/alder_cce_eco_boxes.txt
-	$${PYTHON_EXE:-python3} flow/eco_picture.py build/pictures/alder_cce_eco_boxes.txt \
-	  build/pictures/alder_cce_eco_final.png build/pictures/alder_cce_eco_cells.png
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -311,36 +256,17 @@ signoff-top: final-top abstract-lane
 	  > $(SIGNOFF)/alder_cce.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce.status
 	tail -n 1 $(SIGNOFF)/alder_cce.log
 
-# The ECO's run follows the top's, whose figures it keeps as release 1.2's
-signoff-eco: final-eco abstract-lane
-	signoff run signoff/alder_cce_eco.toml -j $(TOP_THREADS) --record --out $(SIGNOFF)/alder_cce_eco \
-	  > $(SIGNOFF)/alder_cce_eco.log 2>&1; echo $$? > $(SIGNOFF)/alder_cce_eco.status
-	tail -n 1 $(SIGNOFF)/alder_cce_eco.log
-
-# The project's own checks on the ECO'd top: scan shift through its chains,
-# and the RTL checks on the patched copy
-checks-eco:
-	TOP_NETLIST=$(ECO_TOP)/final.v TOP_CHAINS=$(ECO_TOP)/scan_chains.txt SCAN_BUILD=build/scan/eco \
-	  bash tests/scan/run_scan_shift.sh
-	cd $(ECO_SOURCE) && bash tests/bank_latency/run_bank_latency.sh
-	cd $(ECO_SOURCE) && bash tests/reset_xcheck/run_reset_xcheck.sh
-	cd $(ECO_SOURCE) && bash tests/unit/run_regfile.sh
-	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce_eco FLAT_OUT=build/flat_eco flow/run_flat.sh timing
-	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce_eco FLAT_OUT=build/flat_eco flow/run_flat.sh insertion
-
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-lane handoff
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-eco
 	bash tests/scan/run_scan_shift.sh
 	bash tests/bank_latency/run_bank_latency.sh
 	bash tests/reset_xcheck/run_reset_xcheck.sh
+	bash tests/unit/run_regfile.sh
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh timing
 	LANE_OUT=$(SIGNOFF)/alder_lane TOP_OUT=$(SIGNOFF)/alder_cce flow/run_flat.sh insertion
-	$(MAKE) --no-print-directory checks-eco
-	tail -n 1 $(SIGNOFF)/alder_lane.log $(SIGNOFF)/alder_cce.log $(SIGNOFF)/alder_cce_eco.log
-	test "$$(cat $(SIGNOFF)/alder_lane.status)" = 0 && test "$$(cat $(SIGNOFF)/alder_cce.status)" = 0 \
-	  && test "$$(cat $(SIGNOFF)/alder_cce_eco.status)" = 0
+	tail -n 1 $(SIGNOFF)/alder_lane.log $(SIGNOFF)/alder_cce.log
+	test "$$(cat $(SIGNOFF)/alder_lane.status)" = 0 && test "$$(cat $(SIGNOFF)/alder_cce.status)" = 0
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -370,21 +296,18 @@ test-model:
 	python3 tests/gen_cases.py --check
 	python3 tests/model_check.py
 
-test-unit: eco-source
+test-unit:
 	bash tests/unit/run_diag.sh
 	bash tests/unit/run_lane.sh
 	bash tests/bank_latency/run_bank_latency.sh
 	bash tests/reset_xcheck/run_reset_xcheck.sh
-	cd $(ECO_SOURCE) && bash tests/unit/run_regfile.sh
+	bash tests/unit/run_regfile.sh
 
-# The lane is tested where it stands, by the top's bench. The ECO's patched
-# bench runs here without mutants, which its sign-off run draws.
-
-test-function: eco-source
+# The lane is tested where it stands, by the top's bench.
+test-function:
 	mkdir -p $(CI)
 	signoff run signoff/alder_lane.toml -j 6 --only lock,design,bench,mutants,coverage --out $(CI)/lane_function
 	signoff run signoff/alder_cce.toml -j 6 --only lock,design,bench,mutants,coverage --out $(CI)/cce_function
-	signoff run signoff/alder_cce_eco.toml -j 6 --only lock,design,bench,coverage --out $(CI)/eco_function
 
 test-early: ci-flow
 	signoff run signoff/alder_lane.toml --early $(LANE)/place.odb --out $(CI)/lane_early

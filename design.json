@@ -65,7 +65,8 @@
       "+test=reset_min +seed=3",
       "+test=abort +seed=4",
       "+test=regs",
-      "+test=calib_behind"
+      "+test=calib_behind",
+      "+test=sat_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,7 @@ module alder_cce (
   logic             sweep_finished;
   logic             calibration_full;
   logic             saturation_set;
+  logic [3:0]       saturation_lanes;
   logic             zero_diagonal_set;
   logic             malformed_set;
   logic             noise_in_cal_set;
@@ -191,6 +192,7 @@ module alder_cce (
     .sweep_finished       (sweep_finished),
     .calibration_full     (calibration_full),
     .saturation_set       (saturation_set),
+    .saturation_lanes     (saturation_lanes),
     .zero_diagonal_set    (zero_diagonal_set),
     .malformed_set        (malformed_set),
     .noise_in_cal_set     (noise_in_cal_set),
@@ -222,6 +224,7 @@ module alder_cce (
     .sts_saturated     (sts_saturated),
     .sts_zero_diagonal (sts_zero_diagonal),
     .saturation_set    (saturation_set),
+    .saturation_lanes  (saturation_lanes),
     .zero_diagonal_set (zero_diagonal_set),
     .bank_lane         (bank_lane),
     .bank_mode         (bank_mode),

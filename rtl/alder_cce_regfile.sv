@@ -31,6 +31,7 @@ module alder_cce_regfile (
   output logic        calibration_full,
 
   input  logic        saturation_set,
+  input  logic [3:0]  saturation_lanes,
   input  logic        zero_diagonal_set,
   input  logic        malformed_set,
   input  logic        noise_in_cal_set,
@@ -49,6 +50,7 @@ module alder_cce_regfile (
   localparam logic [7:0] ADDR_SKIP_COUNT  = 8'h09;
   localparam logic [7:0] ADDR_SWEEP_COUNT = 8'h0A;
   localparam logic [7:0] ADDR_ID          = 8'h0B;
+  localparam logic [7:0] ADDR_SAT_COUNT   = 8'h0C;
 
   localparam logic [31:0] ID_VALUE        = 32'h414C4343;
   localparam logic [2:0]  PHASE_IDLE      = 3'd0;
@@ -80,6 +82,10 @@ module alder_cce_regfile (
   logic [31:0] read_value;
   logic [4:0]  error_next;
   logic [16:0] skip_sum;
+  logic [15:0] sat_count;
+  logic [15:0] sat_base;
+  logic [2:0]  sat_reports;
+  logic [16:0] sat_sum;
 
   // --------------------------------------------------------------------------
   // Request handshake
@@ -223,6 +229,24 @@ module alder_cce_regfile (
   assign calibration_full = (cal_count == CAL_VECTORS);
 
   // --------------------------------------------------------------------------
+  // Saturation count
+  // --------------------------------------------------------------------------
+  // A report in the cycle of START counts in the new run, as it sets ERROR
+  // bit 0 there.
+  assign sat_reports = 3'(saturation_lanes[0]) + 3'(saturation_lanes[1])
+                     + 3'(saturation_lanes[2]) + 3'(saturation_lanes[3]);
+  assign sat_base = start_accepted ? 16'd0 : sat_count;
+  assign sat_sum = {1'b0, sat_base} + {14'd0, sat_reports};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sat_count <= '0;
+    end else begin
+      sat_count <= sat_sum[16] ? 16'hFFFF : sat_sum[15:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Error flags
   // --------------------------------------------------------------------------
   // A flag set in the cycle of its W1C clear stays set.
@@ -266,6 +290,7 @@ module alder_cce_regfile (
       ADDR_SKIP_COUNT:  read_value = {16'd0, skip_count};
       ADDR_SWEEP_COUNT: read_value = {28'd0, sweep_count};
       ADDR_ID:          read_value = ID_VALUE;
+      ADDR_SAT_COUNT:   read_value = {16'd0, sat_count};
       default:          read_value = '0;
     endcase
   end

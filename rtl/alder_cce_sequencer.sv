@@ -26,6 +26,7 @@ module alder_cce_sequencer (
   input  logic [3:0]      sts_saturated,
   input  logic [3:0]      sts_zero_diagonal,
   output logic            saturation_set,
+  output logic [3:0]      saturation_lanes,
   output logic            zero_diagonal_set,
 
   output logic [7:0][1:0] bank_lane,
@@ -248,7 +249,8 @@ module alder_cce_sequencer (
   end
 
   // Error pulses are ignored while the lanes are being cleared.
-  assign saturation_set = |sts_saturated_q & ~unit_clear;
+  assign saturation_lanes = sts_saturated_q & {4{~unit_clear}};
+  assign saturation_set = |saturation_lanes;
   assign zero_diagonal_set = |sts_zero_diagonal_q & ~unit_clear;
 
   always_ff @(posedge clk) begin

@@ -101,6 +101,7 @@ module alder_tb;
   localparam logic [7:0] SKIP_COUNT  = 8'h09;
   localparam logic [7:0] SWEEP_COUNT = 8'h0A;
   localparam logic [7:0] ID          = 8'h0B;
+  localparam logic [7:0] SAT_COUNT   = 8'h0C;
 
   localparam logic [31:0] START       = 32'h1;
   localparam logic [31:0] ABORT       = 32'h2;
@@ -125,6 +126,8 @@ module alder_tb;
   localparam int MAX_INPUT_WORDS  = 8192;
   localparam int MAX_EXPECT_WORDS = 1024;
   localparam int MAX_NOISE_STARTS = 256;
+  localparam int CONFIG_LINES     = 13;
+  localparam int LANES            = 4;
   localparam real SWEEP_CYCLES    = 32600.0;
   localparam real SWEEP_TOLERANCE = 0.01;
 
@@ -137,6 +140,7 @@ module alder_tb;
   localparam int POLL_NONE   = 0;
   localparam int POLL_STATUS = 1;
   localparam int POLL_SWEEPS = 2;
+  localparam int POLL_SATURATION = 3;
 
   // ==========================================================================
   // Clock
@@ -172,8 +176,8 @@ module alder_tb;
   string       case_name;
   logic [39:0] input_words  [MAX_INPUT_WORDS];
   logic [35:0] expect_words [MAX_EXPECT_WORDS];
-  logic [31:0] config_words [12];
-  logic [31:0] other_config [12];
+  logic [31:0] config_words [CONFIG_LINES];
+  logic [31:0] other_config [CONFIG_LINES];
   int          input_count;
   int          expect_count;
   int          stop_count;
@@ -212,6 +216,17 @@ module alder_tb;
 
   // figures
   longint      sweep_done_cycles [16];
+
+  // SAT_COUNT polling; reports are placed in a phase once STATUS reads that
+  // phase both before and after the reads that saw them
+  logic [31:0] saturation_value;
+  longint      saturation_cycle;
+  int          saturation_reads;
+  int          saturation_rising_reads;
+  int          saturation_largest_rise;
+  int          saturation_unplaced;
+  int          saturation_phase;
+  int          saturation_in_phase [8];
 
   // ==========================================================================
   // Reporting and random numbers
@@ -273,20 +288,22 @@ module alder_tb;
     return 1;
   endfunction
 
-  task automatic read_config_file(string name, output logic [31:0] values [12]);
+  task automatic read_config_file(string name, output logic [31:0] values [CONFIG_LINES]);
     string path;
-    logic [31:0] lines [13];
+    logic [31:0] lines [CONFIG_LINES + 1];
     path = {case_dir, "/", name, "/config.hex"};
     if (!file_exists(path)) fail({"missing case file ", path});
-    for (int i = 0; i < 13; i++) lines[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i <= CONFIG_LINES; i++) lines[i] = 32'hFFFF_FFFF;
     $readmemh(path, lines);
-    for (int i = 0; i < 12; i++) begin
-      if (lines[i] == 32'hFFFF_FFFF) fail($sformatf("%s holds %0d lines, not 12", path, i));
+    for (int i = 0; i < CONFIG_LINES; i++) begin
+      if (lines[i] == 32'hFFFF_FFFF) fail($sformatf("%s holds %0d lines, not %0d", path, i, CONFIG_LINES));
       values[i] = lines[i];
     end
-    if (lines[12] != 32'hFFFF_FFFF) fail($sformatf("%s holds more than 12 lines", path));
+    if (lines[CONFIG_LINES] != 32'hFFFF_FFFF) fail($sformatf("%s holds more than %0d lines", path, CONFIG_LINES));
     if (values[0] > 15 || values[1] > 31 || values[2] > 15 || values[3] > 15) fail({"configuration out of range in ", path});
     if (values[10] > 32'h1F) fail({"expected ERROR out of range in ", path});
+    if (values[12] > 32'hFFFF) fail({"expected SAT_COUNT out of range in ", path});
+    if ((values[12] != 0) != values[10][0]) fail({"expected SAT_COUNT and SATURATION disagree in ", path});
   endtask
 
   task automatic load_case_files(string name);
@@ -678,16 +695,17 @@ module alder_tb;
     expect_register(CAL_COUNT, 32'd0, what);
     expect_register(SKIP_COUNT, 32'd0, what);
     expect_register(SWEEP_COUNT, 32'd0, what);
+    expect_register(SAT_COUNT, 32'd0, what);
   endtask
 
-  task automatic write_config(logic [31:0] values [12]);
+  task automatic write_config(logic [31:0] values [CONFIG_LINES]);
     write_register(SWEEPS, values[0]);
     write_register(LEADING, values[1]);
     write_register(NOISE_SHIFT, values[2]);
     write_register(CAL_SHIFT, values[3]);
   endtask
 
-  task automatic expect_config(logic [31:0] values [12], string what);
+  task automatic expect_config(logic [31:0] values [CONFIG_LINES], string what);
     expect_register(SWEEPS, values[0], what);
     expect_register(LEADING, values[1], what);
     expect_register(NOISE_SHIFT, values[2], what);
@@ -758,6 +776,8 @@ module alder_tb;
     in_ready_allowed = 1'b1;
     step = {case_name, ": NOISE"};
     expect_register(ERROR, 32'd0, "ERROR right after START");
+    expect_register(SAT_COUNT, 32'd0, "SAT_COUNT right after START");
+    restart_saturation_polling();
     expect_register(STATUS, status_word(PHASE_NOISE), "STATUS right after START");
     expect_register(NOISE_COUNT, 32'd0, "NOISE_COUNT right after START");
     expect_register(CAL_COUNT, 32'd0, "CAL_COUNT right after START");
@@ -798,8 +818,53 @@ module alder_tb;
     end
   endtask
 
-  // SWEEP_COUNT polling reads STATUS every 16th access, so the phase order
-  // is still checked.
+  task automatic restart_saturation_polling();
+    saturation_value = 32'd0;
+    saturation_cycle = cycle;
+    saturation_reads = 0;
+    saturation_rising_reads = 0;
+    saturation_largest_rise = 0;
+    saturation_unplaced = 0;
+    saturation_phase = PHASE_NOISE;
+    for (int i = 0; i < 8; i++) saturation_in_phase[i] = 0;
+  endtask
+
+  // Two reads return the values of cycles as far apart as their acks, and
+  // in each cycle between them every lane adds one report at most.
+  task automatic poll_saturation();
+    logic [31:0] value;
+    longint rise;
+    read_register(SAT_COUNT, value);
+    rise = longint'(value) - longint'(saturation_value);
+    if (value > 32'hFFFF) fail($sformatf("SAT_COUNT reads %08h, bits 31:16 set", value));
+    if (rise < 0) fail($sformatf("SAT_COUNT fell from %0d to %0d", saturation_value, value));
+    if (rise > LANES * (cycle - saturation_cycle)) fail($sformatf("SAT_COUNT rose from %0d to %0d in %0d cycles",
+                                                                  saturation_value, value, cycle - saturation_cycle));
+    saturation_reads = saturation_reads + 1;
+    if (rise > 0) saturation_rising_reads = saturation_rising_reads + 1;
+    if (rise > saturation_largest_rise) saturation_largest_rise = int'(rise);
+    saturation_unplaced = saturation_unplaced + int'(rise);
+    saturation_value = value;
+    saturation_cycle = cycle;
+  endtask
+
+  task automatic place_saturations(int phase);
+    if (phase == saturation_phase) saturation_in_phase[phase] = saturation_in_phase[phase] + saturation_unplaced;
+    saturation_unplaced = 0;
+    saturation_phase = phase;
+  endtask
+
+  task automatic poll_saturation_until(int words);
+    longint limit;
+    limit = cycle + run_budget();
+    while (west_index < words) begin
+      if (cycle > limit) fail($sformatf("time-out: %0d of %0d input words taken", west_index, words));
+      poll_saturation();
+    end
+  endtask
+
+  // SWEEP_COUNT and SAT_COUNT polling read STATUS every 16th access, so the
+  // phase order is still checked.
   task automatic wait_stream(int poll);
     longint limit;
     int highest;
@@ -818,6 +883,13 @@ module alder_tb;
         POLL_SWEEPS: begin
           if (polls % 16 == 0) poll_status(highest);
           else poll_sweep_count(finished);
+        end
+        POLL_SATURATION: begin
+          if (polls % 16 == 0) begin
+            poll_status(highest);
+            place_saturations(int'(last_status[2:0]));
+          end
+          else poll_saturation();
         end
         default: tick();
       endcase
@@ -844,6 +916,7 @@ module alder_tb;
     expect_register(CAL_COUNT, config_words[7], "CAL_COUNT after the run");
     expect_register(SKIP_COUNT, config_words[8], "SKIP_COUNT after the run");
     expect_register(SWEEP_COUNT, config_words[9], "SWEEP_COUNT after the run");
+    expect_register(SAT_COUNT, config_words[12], "SAT_COUNT after the run");
     expect_register(ERROR, config_words[10] | end_flags_extra, "ERROR after the run");
     $display("case %s: %0d result words match, cycle %0d", case_name, east_total, cycle);
   endtask
@@ -1250,6 +1323,25 @@ module alder_tb;
   // ==========================================================================
   // Test: regs
   // ==========================================================================
+  function automatic string register_name(int address);
+    case (address)
+      CONTROL: return "CONTROL";
+      STATUS: return "STATUS";
+      ERROR: return "ERROR";
+      SWEEPS: return "SWEEPS";
+      LEADING: return "LEADING";
+      NOISE_SHIFT: return "NOISE_SHIFT";
+      CAL_SHIFT: return "CAL_SHIFT";
+      NOISE_COUNT: return "NOISE_COUNT";
+      CAL_COUNT: return "CAL_COUNT";
+      SKIP_COUNT: return "SKIP_COUNT";
+      SWEEP_COUNT: return "SWEEP_COUNT";
+      ID: return "ID";
+      SAT_COUNT: return "SAT_COUNT";
+      default: return "an unlisted address";
+    endcase
+  endfunction
+
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -1264,7 +1356,7 @@ module alder_tb;
         ID: pattern = ID_VALUE;
         default: pattern = 32'd0;
       endcase
-      expect_register(8'(address), pattern, "reset value");
+      expect_register(8'(address), pattern, {"reset value of ", register_name(address)});
     end
 
     // configuration fields
@@ -1308,7 +1400,7 @@ module alder_tb;
         ID: pattern = ID_VALUE;
         default: pattern = 32'd0;
       endcase
-      expect_register(8'(address), pattern, "after writes to read-only and unlisted addresses");
+      expect_register(8'(address), pattern, {register_name(address), " after writes to read-only and unlisted addresses"});
     end
 
     // START_BUSY and write-1-to-clear
@@ -1336,6 +1428,7 @@ module alder_tb;
     if (west_index != stop_count) fail("a word was taken after the 240th calibration vector");
     expect_register(CAL_COUNT, 32'd240, "CAL_COUNT after the 240th calibration vector");
     expect_register(NOISE_COUNT, config_words[6], "NOISE_COUNT after the 240th calibration vector");
+    expect_register(SAT_COUNT, config_words[12], "SAT_COUNT after the 240th calibration vector");
     read_register(STATUS, value);
     if (value != status_word(PHASE_CALIBRATE) && value != status_word(PHASE_SWEEP)) fail($sformatf("STATUS %02h 2000 cycles after the last vector", value));
     config_words[0] = 32'd11;
@@ -1353,6 +1446,78 @@ module alder_tb;
     if (first_cal_offer != last_noise_accept) fail("the first calibration word was not offered right behind the last noise word");
     $display("first calibration word offered in the cycle after the last noise word, accepted %0d cycles later",
              first_cal_accept - first_cal_offer);
+  endtask
+
+  // ==========================================================================
+  // Test: sat_count
+  // ==========================================================================
+  // extremes saturates in every phase. Its first corner vector starts at
+  // input word 32, so SAT_COUNT must read 0 through START's clear until then.
+  localparam int FIRST_CORNER_WORD = 32;
+
+  task automatic expect_no_saturation_before_corner(string what);
+    longint limit;
+    int reads;
+    limit = cycle + run_budget();
+    reads = 0;
+    while (west_index < FIRST_CORNER_WORD || reads < 8) begin
+      if (cycle > limit) fail($sformatf("time-out: %0d of %0d input words taken", west_index, FIRST_CORNER_WORD));
+      expect_register(SAT_COUNT, 32'd0, what);
+      reads = reads + 1;
+    end
+    saturation_cycle = cycle;
+  endtask
+
+  task automatic test_sat_count();
+    logic [31:0] value;
+    logic [31:0] held;
+
+    // reset value, then a whole run read every 3 cycles
+    step = "SAT_COUNT after the first reset";
+    expect_reset_values("after the first reset");
+    full_run_begin("extremes", FULL_RATE);
+    wait_stream(POLL_SATURATION);
+    $display("SAT_COUNT read %0d times during the run, %0d reads saw it rise, by %0d at most",
+             saturation_reads, saturation_rising_reads, saturation_largest_rise);
+    $display("SAT_COUNT rises placed in NOISE %0d, CALIBRATE %0d, SWEEP %0d, last read %0d",
+             saturation_in_phase[PHASE_NOISE], saturation_in_phase[PHASE_CALIBRATE],
+             saturation_in_phase[PHASE_SWEEP], saturation_value);
+    end_run();
+    if (saturation_in_phase[PHASE_NOISE] == 0) fail("no SAT_COUNT rise read within NOISE");
+    if (saturation_in_phase[PHASE_CALIBRATE] == 0) fail("no SAT_COUNT rise read within CALIBRATE");
+
+    // held in IDLE, cleared by a second START
+    step = "extremes: IDLE after the run";
+    wait_cycles(30);
+    expect_register(SAT_COUNT, config_words[12], "SAT_COUNT 30 cycles after the run");
+    begin_run(FULL_RATE);
+    expect_no_saturation_before_corner("SAT_COUNT during the clear of a second START");
+
+    // ABORT in CALIBRATE while the lanes report; the count holds after CLEAR
+    poll_saturation_until(first_cal_word + 16 * 60);
+    expect_register(STATUS, status_word(PHASE_CALIBRATE), "STATUS before ABORT");
+    poll_saturation();
+    held = saturation_value;
+    abort_run(PLAIN);
+    read_register(SAT_COUNT, value);
+    if (value < held) fail($sformatf("SAT_COUNT fell from %0d to %0d across ABORT", held, value));
+    wait_cycles(30);
+    expect_register(SAT_COUNT, value, "SAT_COUNT in IDLE after ABORT");
+    $display("SAT_COUNT %0d before ABORT, %0d after CLEAR", held, value);
+
+    // a third START, then reset in CALIBRATE while the lanes report
+    begin_run(FULL_RATE);
+    expect_no_saturation_before_corner("SAT_COUNT during the clear of a START after ABORT");
+    poll_saturation_until(first_cal_word + 16 * 40);
+    expect_register(STATUS, status_word(PHASE_CALIBRATE), "STATUS before reset");
+    poll_saturation();
+    if (saturation_value == 0) fail("SAT_COUNT still 0 in CALIBRATE of extremes");
+    $display("reset in CALIBRATE with SAT_COUNT at %0d", saturation_value);
+    apply_reset(RESET_CYCLES, 1'b0);
+    west_end();
+    set_east_mode(FULL_RATE);
+    expect_reset_values("after a reset in CALIBRATE");
+    repeat (16) expect_register(SAT_COUNT, 32'd0, "SAT_COUNT after a reset in CALIBRATE");
   endtask
 
   // ==========================================================================
@@ -1437,6 +1602,7 @@ module alder_tb;
       "abort": test_abort();
       "regs": test_regs();
       "calib_behind": test_calib_behind();
+      "sat_count": test_sat_count();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -25,6 +25,7 @@ runs=(
   "+test=abort +seed=4"
   "+test=regs"
   "+test=calib_behind"
+  "+test=sat_count"
 )
 design_json=${DESIGN_JSON:-design.json}
 pdk_verilog=${PDK_ROOT:-/missing-PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -289,7 +289,7 @@ class Result:
             len(case.words), len(self.stream),
             self.registers["NOISE_COUNT"], self.registers["CAL_COUNT"],
             self.registers["SKIP_COUNT"], self.registers["SWEEP_COUNT"],
-            self.registers["ERROR"], self.accepted,
+            self.registers["ERROR"], self.accepted, self.registers["SAT_COUNT"],
         ]
 
 
@@ -377,7 +377,7 @@ def write_readme(folder, cases, results):
         "============== ==============================================================",
         "config.hex     SWEEPS, LEADING, NOISE_SHIFT, CAL_SHIFT, input words, stream",
         "               words, NOISE_COUNT, CAL_COUNT, SKIP_COUNT, SWEEP_COUNT, ERROR,",
-        "               input words accepted before ``in_ready`` stays low",
+        "               input words accepted before ``in_ready`` stays low, SAT_COUNT",
         "input.hex      west-port words {2'b00, tag, coil, data}, 10 digits",
         "expect.hex     east-port words {1'b0, type, data}, 9 digits, end word included",
         "============== ==============================================================",
@@ -389,7 +389,7 @@ def write_readme(folder, cases, results):
         "",
     ]
     header = ("Case", "Sweeps", "Lead", "Shifts", "Input", "Accept", "Stream",
-              "Noise", "Skip", "Flags")
+              "Noise", "Skip", "Saturated", "Flags")
     rows = []
     for case in cases:
         result = results[case.name]
@@ -397,7 +397,7 @@ def write_readme(folder, cases, results):
         flags = model.flag_names(result.registers["ERROR"])
         rows.append((case.name, str(line[0]), str(line[1]), f"{line[2]}/{line[3]}",
                      str(line[4]), str(line[11]), str(line[5]), str(line[6]),
-                     str(line[8]), ", ".join(flags) if flags else "none"))
+                     str(line[8]), str(line[12]), ", ".join(flags) if flags else "none"))
     widths = [max(len(row[k]) for row in rows + [header]) for k in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines.append(rule)
@@ -472,7 +472,7 @@ def main():
         for case in cases:
             line = results[case.name].config_lines
             print(f"{case.name:<11} input {line[4]:5} accepted {line[11]:5} "
-                  f"stream {line[5]:4} skip {line[8]:4} "
+                  f"stream {line[5]:4} skip {line[8]:4} saturated {line[12]:5} "
                   f"flags {model.flag_names(line[10])}")
         return 0
 

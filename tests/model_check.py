@@ -152,7 +152,7 @@ def build_factor(vectors, checkpoints=()):
     snapshots = {}
     saturated = False
     for count, vector in enumerate(vectors, start=1):
-        saturated |= model.qr_update(factor, vector)
+        saturated |= model.qr_update(factor, vector) > 0
         if count in checkpoints:
             snapshots[count] = factor_matrix(factor)
     return factor, snapshots, saturated
@@ -174,7 +174,7 @@ def check_whitening(checks):
         for vector in vectors:
             w, s = model.whiten(factor, reciprocals, vector, WHITENING_CAL_SHIFT)
             whitened.append(complex_vector(w))
-            whiten_saturated |= s
+            whiten_saturated |= s > 0
         w = numpy.array(whitened)
         covariance = scale * (w.T @ w.conj()) / len(vectors)
         errors[label] = numpy.abs(covariance - numpy.eye(COILS)).max()

@@ -442,7 +442,7 @@ module bank_latency_tb;
   // Inputs change at the falling edge. in_ready and reg_ack are register
   // outputs, so their value at the falling edge decides the next rising edge.
   logic [39:0] input_words [MAX_WORDS];
-  logic [31:0] config_words [12];
+  logic [31:0] config_words [13];
   string       case_dir;
   int          input_count;
   int          input_index = 0;
