@@ -66,7 +66,8 @@
       "+test=abort +seed=4",
       "+test=regs",
       "+test=calib_behind",
-      "+test=sat_count"
+      "+test=sat_count",
+      "+test=edges +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -130,11 +130,15 @@ module alder_tb;
   localparam int LANES            = 4;
   localparam real SWEEP_CYCLES    = 32600.0;
   localparam real SWEEP_TOLERANCE = 0.01;
+  localparam real SAMPLE_LIMIT    = 170.0;
+  localparam int RATE_FIRST       = 16;
+  localparam int MAX_PERIOD       = 8;
 
   // west gap and east ready modes
-  localparam int FULL_RATE = 0;
-  localparam int RANDOM    = 1;
-  localparam int HELD_LOW  = 2;
+  localparam int FULL_RATE  = 0;
+  localparam int RANDOM     = 1;
+  localparam int HELD_LOW   = 2;
+  localparam int VECTOR_GAP = 3;
 
   // register polling while a stream is awaited
   localparam int POLL_NONE   = 0;
@@ -191,6 +195,10 @@ module alder_tb;
   bit          in_ready_allowed;
   int          noise_seen;
   int          cal_seen;
+  int          noise_words;
+  int          offer_limit;
+  int          vector_gap;
+  longint      last_accept;
   longint      noise_starts [MAX_NOISE_STARTS];
   longint      last_noise_accept;
   longint      first_cal_offer;
@@ -213,6 +221,13 @@ module alder_tb;
   bit          abort_expected;
   int          abort_end_index;
   logic [31:0] abort_flags;
+  int          own_end_index;
+  longint      accept_cycles [MAX_EXPECT_WORDS];
+  longint      abort_cycle;
+  bit          abort_optional;
+  bit          end_word_seen;
+  longint      end_word_cycle;
+  longint      start_cycle;
 
   // figures
   longint      sweep_done_cycles [16];
@@ -272,7 +287,8 @@ module alder_tb;
     int vector;
     if (index < FACTOR_WORDS) return $sformatf("factor word %0d", index);
     if (index < FACTOR_WORDS + NORM_WORDS) return $sformatf("norm word %0d", index - FACTOR_WORDS);
-    if (index == east_total - 1) return "end word";
+    if (abort_expected && index == abort_end_index) return "aborted end word";
+    if (index == own_end_index) return "end word";
     vector = index - FACTOR_WORDS - NORM_WORDS;
     return $sformatf("vector %0d row %0d", vector / 16, vector % 16);
   endfunction
@@ -338,6 +354,9 @@ module alder_tb;
     if (expect_words[expect_count] != '1) fail($sformatf("%s holds more than %0d lines", path, expect_count));
     if (expect_words[expect_count - 1][34:32] != TYPE_END) fail({path, ": the last word is not an end word"});
     if (expect_words[expect_count - 1][4:0] != config_words[10][4:0]) fail({path, ": end word flags differ from config line 10"});
+    if (expect_count != FACTOR_WORDS + NORM_WORDS + 16 * (config_words[1] > 16 ? 16 : int'(config_words[1])) + 1) begin
+      fail($sformatf("%s holds %0d lines, which LEADING %0d does not give", path, expect_count, config_words[1]));
+    end
 
     // first word of the first calibration vector
     first_cal_word = input_count;
@@ -381,19 +400,25 @@ module alder_tb;
     @(load_done);
   endtask
 
+  // A LEADING below the case's sends its first vectors, then its end word.
   function automatic logic [34:0] expected_word(int index);
     logic [34:0] word;
     if (abort_expected && index == abort_end_index) return {3'(TYPE_END), ABORTED | abort_flags};
-    word = expect_words[index][34:0];
+    word = expect_words[index == own_end_index ? expect_count - 1 : index][34:0];
     if (word[34:32] == TYPE_END) word[31:0] = word[31:0] | end_flags_extra;
     return word;
   endfunction
 
-  // words after the input: a calibration vector that must never be taken
+  // The first noise_words words repeat the case's noise vectors, and its
+  // calibration vectors follow. Words after the input form a calibration
+  // vector that must never be taken.
   function automatic logic [39:0] word_at(int index);
     int spare;
-    if (index < input_count) return input_words[index];
-    spare = index - input_count;
+    int source;
+    if (index < noise_words) return input_words[index % first_cal_word];
+    source = index - noise_words + first_cal_word;
+    if (source < input_count) return input_words[source];
+    spare = source - input_count;
     return {2'b00, 2'd1, 4'(spare % 16), 32'h0123_4567 + 32'(spare)};
   endfunction
 
@@ -421,6 +446,7 @@ module alder_tb;
     if (!pin_rst_n) begin
       quiet_edges = 5;
       judging = 1'b1;
+      end_word_seen = 1'b0;
     end
     else if (quiet_edges > 0) begin
       quiet_edges = quiet_edges - 1;
@@ -454,8 +480,9 @@ module alder_tb;
       noise_seen = noise_seen + 1;
     end
     if (word[35:32] == 4'd0 && word[37:36] == 2'd1) cal_seen = cal_seen + 1;
-    if (west_index == first_cal_word - 1) last_noise_accept = cycle;
-    if (west_index == first_cal_word) first_cal_accept = cycle;
+    if (west_index == noise_words - 1) last_noise_accept = cycle;
+    if (west_index == noise_words) first_cal_accept = cycle;
+    last_accept = cycle;
     west_index = west_index + 1;
     if (west_index == stop_count) in_ready_allowed = 1'b0;
     gap_left = choose_gap(west_index);
@@ -465,8 +492,9 @@ module alder_tb;
   // always follows the last noise word directly.
   function automatic int choose_gap(int next_index);
     int draw;
+    if (west_mode == VECTOR_GAP) return next_index % 16 == 0 ? vector_gap : 0;
     if (west_mode != RANDOM) return 0;
-    if (next_index == first_cal_word) return 0;
+    if (next_index == noise_words) return 0;
     if (word_at(next_index)[35:32] == 4'd7 && (next_index / 16) % 37 == 5) return random_between(1, 200, 500);
     draw = int'(random_below(1, 100));
     if (draw < 60) return 0;
@@ -501,13 +529,43 @@ module alder_tb;
                  case_name, east_index, part_of(east_index), wanted[34:32], wanted[31:0], got[34:32], got[31:0], where_now());
       end
     end
+    accept_cycles[east_index] = cycle;
     east_index = east_index + 1;
+    if (got[34:32] == 3'(TYPE_END)) begin
+      end_word_seen = 1'b1;
+      end_word_cycle = cycle;
+    end
     if ((got[34:32] == 3'(TYPE_END) && !abort_expected) || east_index == east_total) begin
       stream_done = 1'b1;
       east_armed = 1'b0;
       if (mismatches > 0) fail($sformatf("case %s: %0d of %0d result words differ, the first at word %0d (%s)",
                                          case_name, mismatches, east_index, first_mismatch, part_of(first_mismatch)));
     end
+  endtask
+
+  // An ABORT presented in cycle t takes effect in t+2, and CLEAR begins in
+  // abort_cycle, t+3. The words accepted up to abort_cycle and a word left
+  // standing in it belong to the stream, and exactly one aborted end word
+  // follows, also when that word is the run's end word. The phase may still
+  // read OUTPUT in the cycle after an end word, so one accepted in either of
+  // the two cycles before abort_cycle may or may not be followed by an
+  // aborted end word.
+  task automatic watch_abort();
+    if (!judging || cycle != abort_cycle) return;
+    if (!stream_done) begin
+      abort_end_index = east_index + int'(out_valid && !pin_out_ready);
+    end
+    else if (end_word_cycle >= cycle - 2) begin
+      abort_end_index = east_index;
+      abort_optional = end_word_cycle != cycle;
+      stream_done = 1'b0;
+      east_armed = 1'b1;
+    end
+    else begin
+      return;
+    end
+    abort_expected = 1'b1;
+    east_total = abort_end_index + 1;
   endtask
 
   // The lanes take reset through the reset pipeline, so scan_out is judged
@@ -523,11 +581,11 @@ module alder_tb;
     in_data = word[31:0];
     in_coil = word[35:32];
     in_tag = word[37:36];
-    if (index == first_cal_word && first_cal_offer < 0) first_cal_offer = cycle;
+    if (index == noise_words && first_cal_offer < 0) first_cal_offer = cycle;
   endtask
 
   task automatic drive_west();
-    if (!west_on) begin
+    if (!west_on || west_index >= offer_limit) begin
       in_valid = 1'b0;
       return;
     end
@@ -584,6 +642,7 @@ module alder_tb;
       watch_register_port();
       watch_west();
       watch_east();
+      watch_abort();
       watch_scan();
       update_reset();
       if (cycle > watchdog_cycles) fail($sformatf("watchdog: no verdict after %0d cycles", cycle));
@@ -636,7 +695,19 @@ module alder_tb;
       if (waited != 3) fail($sformatf("reg_ack for a %s of register %02h in cycle t+%0d, not t+2", kind, access_address, waited - 1));
       access_value = reg_rdata;
       reg_req = 1'b0;
-      if (!access_write && access_address == STATUS) last_status = access_value;
+      if (access_write && access_address == CONTROL && access_data[1:0] == 2'b01) begin
+        end_word_seen = 1'b0;
+        start_cycle = cycle;
+      end
+      if (!access_write && access_address == STATUS) begin
+        last_status = access_value;
+
+        // a request of cycle t reads cycle t+1, which follows an end word of cycle t
+        if (end_word_seen && end_word_cycle <= cycle - 2 && access_value[2:0] == 3'(PHASE_IDLE) && !access_value[4]) begin
+          fail($sformatf("STATUS %02h: IDLE with done clear, request presented in cycle E+%0d after the end word of cycle E",
+                         access_value, cycle - 2 - end_word_cycle));
+        end
+      end
       if (access_check && access_value != access_data) fail($sformatf("%s: register %02h reads %08h, expected %08h",
                                                                      access_what, access_address, access_value, access_data));
       -> access_done;
@@ -722,6 +793,9 @@ module alder_tb;
     gap_left = 0;
     noise_seen = 0;
     cal_seen = 0;
+    noise_words = first_cal_word;
+    offer_limit = MAX_INPUT_WORDS;
+    last_accept = -1;
     last_noise_accept = -1;
     first_cal_offer = -1;
     first_cal_accept = -1;
@@ -731,15 +805,22 @@ module alder_tb;
     west_on = 1'b0;
   endtask
 
+  // LEADING 17 to 31 sends 16 vectors
   task automatic east_arm();
+    int leading;
+    leading = config_words[1] > 16 ? 16 : int'(config_words[1]);
     east_armed = 1'b1;
     east_index = 0;
-    east_total = expect_count;
+    east_total = FACTOR_WORDS + NORM_WORDS + 16 * leading + 1;
+    own_end_index = east_total - 1;
     stream_done = 1'b0;
     mismatches = 0;
     first_mismatch = -1;
     end_flags_extra = 32'd0;
     abort_expected = 1'b0;
+    abort_cycle = -1;
+    abort_optional = 1'b0;
+    if (east_total > expect_count) fail($sformatf("case %s holds %0d result words, LEADING %0d needs %0d", case_name, expect_count, leading, east_total));
   endtask
 
   task automatic east_disarm();
@@ -1026,10 +1107,52 @@ module alder_tb;
   endtask
 
   // ==========================================================================
+  // Noise rate
+  // ==========================================================================
+  function automatic longint noise_gap(int vector);
+    return noise_starts[vector + 1] - noise_starts[vector];
+  endfunction
+
+  // The gaps between the first words of successive noise vectors follow the
+  // admission pattern, whose period can hold short and long gaps, so the rate
+  // is averaged over whole periods from vector first to the last one. A window
+  // in which no period of MAX_PERIOD vectors or fewer repeats three times fails.
+  task automatic measure_rate(int first, string what, output real rate);
+    int gaps;
+    int period;
+    int periods;
+    bit repeats;
+    string pattern;
+    if (noise_seen > MAX_NOISE_STARTS) fail($sformatf("%s: %0d noise vectors, more than the %0d recorded", what, noise_seen, MAX_NOISE_STARTS));
+    gaps = noise_seen - 1 - first;
+    if (gaps < 3) fail($sformatf("%s: %0d noise vectors, too few for a rate from vector %0d", what, noise_seen, first));
+    period = 0;
+    for (int p = 1; p <= MAX_PERIOD && period == 0 && 3 * p <= gaps; p++) begin
+      repeats = 1'b1;
+      for (int i = first; i + p < first + gaps; i++) begin
+        if (noise_gap(i) != noise_gap(i + p)) repeats = 1'b0;
+      end
+      if (repeats) period = p;
+    end
+    pattern = "";
+    for (int i = first; i < first + gaps && i < first + MAX_PERIOD * 3; i++) pattern = $sformatf("%s %0d", pattern, noise_gap(i));
+    if (period == 0) fail($sformatf("%s: the gaps between noise vectors %0d to %0d repeat with no period of %0d vectors or fewer:%s",
+                                    what, first, noise_seen - 1, MAX_PERIOD, pattern));
+    periods = gaps / period;
+    rate = real'(noise_starts[first + periods * period] - noise_starts[first]) / real'(periods * period);
+    pattern = "";
+    for (int i = first; i < first + period; i++) pattern = $sformatf("%s %0d", pattern, noise_gap(i));
+    $display("%s: noise vectors %0d to %0d start at gaps of%s cycles, %0.2f cycles a vector over %0d periods",
+             what, first, first + periods * period, pattern, rate, periods);
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
-  // sweep_cycles is the time between the first and the last sweep completion
-  // divided by SWEEPS - 1, from SWEEP_COUNT polled every 3 cycles.
+  // sample_cycles is the noise rate over whole periods of admission from
+  // vector 16 on. sweep_cycles is the time between the first and the last
+  // sweep completion divided by SWEEPS - 1, from SWEEP_COUNT polled every 3
+  // cycles.
   task automatic test_workload();
     real sample_cycles;
     real sweep_cycles;
@@ -1039,9 +1162,8 @@ module alder_tb;
     wait_stream(POLL_SWEEPS);
     end_run();
     sweeps = int'(config_words[0]);
-    if (noise_seen < 49) fail($sformatf("only %0d noise vectors, sample_cycles needs 49", noise_seen));
     if (sweeps < 2) fail("sweep_cycles needs SWEEPS of 2 or more");
-    sample_cycles = real'(noise_starts[48] - noise_starts[16]) / 32.0;
+    measure_rate(RATE_FIRST, "workload", sample_cycles);
     sweep_cycles = real'(sweep_done_cycles[sweeps] - sweep_done_cycles[1]) / real'(sweeps - 1);
     $display("FIGURE sample_cycles %0.2f", sample_cycles);
     $display("FIGURE sweep_cycles %0.1f", sweep_cycles);
@@ -1221,15 +1343,16 @@ module alder_tb;
     expect_register(STATUS, 32'd0, $sformatf("STATUS after CONTROL %0d in IDLE", data));
   endtask
 
-  // ABORT with the given result word standing and out_ready low; a second
-  // ABORT during CLEAR must change nothing. The word is then taken, followed
-  // by exactly one aborted end word.
-  task automatic abort_in_output(int index);
+  // ABORT with the given result word standing and out_ready low for stall
+  // cycles more; a second ABORT during CLEAR must change nothing. The word is
+  // then taken, followed by exactly one aborted end word.
+  task automatic abort_in_output(int index, int stall);
     logic [31:0] value;
     int waited;
     wait_phase(PHASE_OUTPUT);
     hold_east_word(index);
-    $display("ABORT in OUTPUT with result word %0d (%s) standing", east_index, part_of(east_index));
+    wait_cycles(stall);
+    $display("ABORT in OUTPUT with result word %0d (%s) standing for %0d cycles or more", east_index, part_of(east_index), stall + 4);
     step = {case_name, ": ABORT in OUTPUT"};
     write_register(CONTROL, ABORT);
     in_ready_allowed = 1'b0;
@@ -1298,7 +1421,7 @@ module alder_tb;
 
     // ABORT in OUTPUT with a word standing
     full_run_begin("short_a", FULL_RATE);
-    abort_in_output(random_between(0, 20, 300));
+    abort_in_output(random_between(0, 20, 300), 0);
     full_run("short_b", FULL_RATE, POLL_STATUS);
 
     // START and ABORT in one access while busy: ABORT alone
@@ -1317,7 +1440,7 @@ module alder_tb;
 
     // ABORT with the run's own end word standing
     full_run_begin("short_b", FULL_RATE);
-    abort_in_output(expect_count - 1);
+    abort_in_output(expect_count - 1, 0);
   endtask
 
   // ==========================================================================
@@ -1521,6 +1644,308 @@ module alder_tb;
   endtask
 
   // ==========================================================================
+  // Test: edges
+  // ==========================================================================
+  // ABORT on each cycle of windows around two hand-overs, vectors retiring
+  // from lane 3 and the end word entering the east queue; STATUS in each
+  // cycle after the end word; the noise rate of sources that always have a
+  // vector. +part=retire, ends or rate runs one part alone.
+  localparam int RETIRE_VECTORS  = 6;
+  localparam int LONG_GAP        = 150;
+  localparam int BEFORE_RISE     = 16;
+  localparam int AFTER_RISE      = 8;
+  localparam int RISE_TIMEOUT    = 3000;
+  localparam int LAST_BEFORE     = 4;
+  localparam int LAST_AFTER      = 6;
+  localparam int NORM_BEFORE     = 1;
+  localparam int NORM_AFTER      = 1;
+  localparam int END_TIMEOUT     = 300;
+  localparam int RATE_VECTORS    = 120;
+  localparam int GAP_VECTORS     = 80;
+  localparam int IDLE_CYCLES     = 5;
+  localparam int DRAIN_CYCLES    = 1500;
+
+  function automatic string signed_offset(longint offset);
+    return $sformatf("%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // NOISE offers six noise vectors back to back and counts from START's
+  // acknowledge; CALIBRATE offers calibration vectors alone and counts from
+  // the acceptance of the third one's last word.
+  task automatic start_retire_trial(int phase, output longint mark);
+    west_begin(FULL_RATE);
+    if (phase == PHASE_NOISE) begin
+      noise_words = 16 * RETIRE_VECTORS;
+      offer_limit = noise_words;
+    end
+    else begin
+      noise_words = 0;
+    end
+    begin_run(FULL_RATE);
+    mark = start_cycle;
+    if (phase == PHASE_CALIBRATE) begin
+      wait_input(48);
+      mark = last_accept;
+    end
+  endtask
+
+  // The first vectors are admitted close together until the triangle is
+  // full, and the next ones as the first and second retire from lane 3. A
+  // first run reads NOISE_COUNT or CAL_COUNT and takes the first rise after a
+  // gap of LONG_GAP cycles and the rise after it; in the runs that follow,
+  // ABORT is acknowledged on each cycle from BEFORE_RISE cycles before either
+  // rise to AFTER_RISE cycles after it.
+  task automatic abort_as_vectors_retire(int phase);
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [7:0] counter;
+    longint mark;
+    longint last_rise;
+    longint rises [2];
+    int found;
+    string what;
+    counter = CAL_COUNT;
+    what = "the third calibration vector";
+    if (phase == PHASE_NOISE) begin
+      counter = NOISE_COUNT;
+      what = "START";
+    end
+    load_case("graded");
+    configure_run();
+    start_retire_trial(phase, mark);
+    read_register(counter, seen);
+    last_rise = cycle;
+    found = 0;
+    while (found < 2) begin
+      if (cycle > mark + RISE_TIMEOUT) fail($sformatf("%s at %0d, no admission after a retirement %0d cycles after %s",
+                                                     register_name(counter), seen, RISE_TIMEOUT, what));
+      read_register(counter, value);
+      if (value != seen) begin
+        if (value != seen + 1) fail($sformatf("%s rose from %0d to %0d in 3 cycles", register_name(counter), seen, value));
+        if (found > 0 || cycle - last_rise > LONG_GAP) begin
+          rises[found] = cycle - 1 - mark;
+          found = found + 1;
+        end
+        seen = value;
+        last_rise = cycle;
+      end
+    end
+    $display("%s reaches %0d and %0d in cycles %0d and %0d after %s", register_name(counter), seen - 1, seen, rises[0], rises[1], what);
+    abort_run(PLAIN);
+
+    for (longint offset = rises[0] - BEFORE_RISE; offset <= rises[1] + AFTER_RISE; offset++) begin
+      if (offset > rises[0] + AFTER_RISE && offset < rises[1] - BEFORE_RISE) continue;
+      start_retire_trial(phase, mark);
+      if (cycle > mark + offset - 3) fail($sformatf("cycle %0d is past the request planned for cycle %0d", cycle, mark + offset - 2));
+      wait_cycles(int'(mark + offset - 3 - cycle));
+      $display("ABORT acknowledged %0d cycles after %s", offset, what);
+      abort_run(PLAIN);
+    end
+  endtask
+
+  // Polls STATUS until the stream nears its end, then steps single cycles,
+  // so that the caller resumes in the cycle of the end word.
+  task automatic wait_stream_end();
+    longint limit;
+    int highest;
+    limit = cycle + run_budget();
+    highest = PHASE_NOISE;
+    while (!stream_done) begin
+      if (cycle > limit) fail($sformatf("time-out: %0d of %0d result words after %0d cycles", east_index, east_total, run_budget()));
+      if (east_index < east_total - 24) poll_status(highest);
+      else tick();
+    end
+    if (cycle != end_word_cycle) fail($sformatf("the end word of cycle %0d was seen in cycle %0d", end_word_cycle, cycle));
+  endtask
+
+  // STATUS from a request presented in cycle E+offset after the end word of
+  // cycle E, then every third cycle: busy, then IDLE with done for good
+  task automatic status_after_end(int offset);
+    logic [31:0] value;
+    string seen;
+    bit idle;
+    if (cycle != end_word_cycle) fail($sformatf("STATUS after the end word of cycle %0d asked in cycle %0d", end_word_cycle, cycle));
+    wait_cycles(offset - 1);
+    seen = "";
+    idle = 1'b0;
+    for (int read = 0; read < 6 && !(idle && read >= 2); read++) begin
+      read_register(STATUS, value);
+      seen = {seen, $sformatf(" E+%0d %02h", cycle - 2 - end_word_cycle, value)};
+      if (value == DONE) idle = 1'b1;
+      else if (idle || (value != status_word(PHASE_OUTPUT) && value != status_word(PHASE_CLEAR))) fail({"STATUS after the end word:", seen});
+    end
+    if (!idle) fail({"STATUS not IDLE with done after the end word:", seen});
+    $display("STATUS after the end word:%s", seen);
+  endtask
+
+  task automatic normal_run(int status_offset);
+    begin_run(FULL_RATE);
+    wait_stream_end();
+    status_after_end(status_offset);
+    end_run();
+  endtask
+
+  // One run with ABORT presented in cycle L+offset, L being the cycle of the
+  // last word before the end word. L is predicted from the acceptance of the
+  // anchor word by the reference run's distance, and checked when it comes.
+  task automatic abort_near_end(int anchor, longint distance, int offset, int status_offset);
+    logic [31:0] value;
+    longint limit;
+    longint present_at;
+    longint last_cycle;
+    int highest;
+    int waited;
+    string outcome;
+    begin_run(FULL_RATE);
+    limit = cycle + run_budget();
+    highest = PHASE_NOISE;
+    while (east_index <= anchor) begin
+      if (cycle > limit) fail($sformatf("time-out: %0d of %0d result words after %0d cycles", east_index, east_total, run_budget()));
+      poll_status(highest);
+    end
+    present_at = accept_cycles[anchor] + distance + offset;
+    last_cycle = accept_cycles[anchor] + distance;
+    if (cycle >= present_at) fail($sformatf("ABORT for cycle L%s planned too late", signed_offset(offset)));
+    wait_cycles(int'(present_at - 1 - cycle));
+
+    step = $sformatf("%s: ABORT in L%s", case_name, signed_offset(offset));
+    abort_cycle = present_at + 3;
+    abort_flags = config_words[10] | end_flags_extra;
+    write_register(CONTROL, ABORT);
+    waited = 0;
+    while ((!stream_done || cycle < abort_cycle) && waited < END_TIMEOUT) begin
+      tick();
+      waited = waited + 1;
+    end
+
+    // the end word ahead of ABORT, an aborted end word, or neither where allowed
+    if (stream_done && !abort_expected) begin
+      outcome = $sformatf("end word in L%s, ABORT ignored", signed_offset(end_word_cycle - last_cycle));
+      expect_register(STATUS, DONE, "STATUS after ABORT in IDLE");
+    end
+    else if (stream_done) begin
+      outcome = $sformatf("%0d stream words, aborted end word in L%s", abort_end_index, signed_offset(end_word_cycle - last_cycle));
+      status_after_end(status_offset);
+    end
+    else if (abort_optional) begin
+      outcome = $sformatf("end word in L%s, ABORT ignored", signed_offset(end_word_cycle - last_cycle));
+      east_disarm();
+      expect_register(STATUS, DONE, "STATUS after ABORT behind the end word");
+    end
+    else begin
+      read_register(STATUS, value);
+      fail($sformatf("no aborted end word %0d cycles after ABORT in L%s: %0d result words taken, STATUS %02h",
+                     END_TIMEOUT, signed_offset(offset), east_index, value));
+    end
+    if (east_index >= own_end_index && !(abort_expected && abort_end_index < own_end_index) && accept_cycles[own_end_index - 1] != last_cycle) begin
+      fail($sformatf("the last word before the end word came in cycle %0d, the reference run gives %0d", accept_cycles[own_end_index - 1], last_cycle));
+    end
+    $display("ABORT presented in L%s, CLEAR from L%s: %s", signed_offset(offset), signed_offset(offset + 3), outcome);
+    expect_register(ERROR, config_words[10] | end_flags_extra, "ERROR after ABORT near the end word");
+    west_end();
+
+    // A START within about 15 cycles of an end word spoils column 0's norm
+    // in the next run, so the next START waits 20 cycles.
+    wait_cycles(20);
+    expect_config(config_words, "configuration after ABORT near the end word");
+  endtask
+
+  // A normal run of the case with the given LEADING gives the distance from
+  // the anchor word, 16 words before the last, to the last word.
+  task automatic reference_run(string name, int leading, int status_offset, output int anchor, output longint distance);
+    load_case(name);
+    config_words[1] = 32'(leading);
+    configure_run();
+    normal_run(status_offset);
+    anchor = own_end_index - 17;
+    distance = accept_cycles[own_end_index - 1] - accept_cycles[anchor];
+    $display("LEADING %0d: the last word before the end word comes %0d cycles after word %0d, the end word %0d cycles after it",
+             leading, distance, anchor, end_word_cycle - accept_cycles[own_end_index - 1]);
+  endtask
+
+  task automatic abort_sweep(int anchor, longint distance, int first, int last, inout int trials);
+    for (int offset = first; offset <= last; offset++) begin
+      abort_near_end(anchor, distance, offset, 1 + trials % 6);
+      trials = trials + 1;
+    end
+  endtask
+
+  // A noise-only source of the workload's vectors, SWEEPS 0; ABORT ends the
+  // run once the triangle has drained.
+  task automatic noise_rate(int vectors, int gap);
+    real rate;
+    string what;
+    what = gap == 0 ? $sformatf("%0d vectors back to back", vectors) : $sformatf("%0d vectors %0d cycles apart", vectors, gap);
+    load_case("workload");
+    config_words[0] = 32'd0;
+    configure_run();
+    west_begin(gap == 0 ? FULL_RATE : VECTOR_GAP);
+    noise_words = 16 * vectors;
+    offer_limit = noise_words;
+    vector_gap = gap;
+    begin_run(west_mode);
+    wait_input(noise_words);
+    wait_cycles(DRAIN_CYCLES);
+    expect_register(STATUS, status_word(PHASE_NOISE), {what, ": STATUS"});
+    expect_register(NOISE_COUNT, 32'(vectors), {what, ": NOISE_COUNT"});
+    abort_run(PLAIN);
+    measure_rate(RATE_FIRST, what, rate);
+    if (rate > SAMPLE_LIMIT) fail($sformatf("%s: %0.2f cycles a noise vector, above %0.0f", what, rate, SAMPLE_LIMIT));
+  endtask
+
+  task automatic test_edges();
+    string part;
+    int anchor;
+    longint distance;
+    int trials;
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (part != "all" && part != "retire" && part != "ends" && part != "rate") fail({"unknown part ", part});
+    trials = 0;
+
+    // ABORT as vectors retire, then a whole run
+    if (part == "all" || part == "retire") begin
+      step = "ABORT as noise vectors retire";
+      abort_as_vectors_retire(PHASE_NOISE);
+      step = "ABORT as calibration vectors retire";
+      abort_as_vectors_retire(PHASE_CALIBRATE);
+    end
+    if (part != "rate") reference_run("zero_noise", 1, 1, anchor, distance);
+
+    // ABORT around the end word with out_ready high; with out_ready low and
+    // the end word waiting behind eight words in the east queue; with
+    // LEADING 0; then a whole run
+    if (part == "all" || part == "ends") begin
+      abort_sweep(anchor, distance, -LAST_BEFORE, LAST_AFTER, trials);
+      begin_run(FULL_RATE);
+      abort_in_output(own_end_index - 9, random_between(0, 96, 2996));
+      reference_run("zero_noise", 0, 2, anchor, distance);
+      abort_sweep(anchor, distance, -NORM_BEFORE, NORM_AFTER, trials);
+      load_case("graded");
+      configure_run();
+      normal_run(3);
+    end
+
+    // noise rate
+    if (part == "all" || part == "rate") begin
+      noise_rate(RATE_VECTORS, 0);
+      noise_rate(GAP_VECTORS, IDLE_CYCLES);
+    end
+  endtask
+
+  // The test runs in a process of its own, which keeps the main process's
+  // body, and its compile time, from growing with it.
+  event edges_request;
+  event edges_done;
+
+  initial begin
+    forever begin
+      @(edges_request);
+      test_edges();
+      -> edges_done;
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1574,6 +1999,16 @@ module alder_tb;
     abort_expected = 1'b0;
     abort_end_index = 0;
     abort_flags = 32'd0;
+    own_end_index = 0;
+    abort_cycle = -1;
+    abort_optional = 1'b0;
+    end_word_seen = 1'b0;
+    end_word_cycle = 0;
+    start_cycle = 0;
+    noise_words = 0;
+    offer_limit = MAX_INPUT_WORDS;
+    vector_gap = 0;
+    last_accept = -1;
     for (int i = 0; i < 16; i++) sweep_done_cycles[i] = 0;
     apply_inputs();
     watchdog_cycles = 3000000;
@@ -1603,6 +2038,10 @@ module alder_tb;
       "regs": test_regs();
       "calib_behind": test_calib_behind();
       "sat_count": test_sat_count();
+      "edges": begin
+        -> edges_request;
+        @(edges_done);
+      end
       default: fail({"unknown test ", test_name});
     endcase
 

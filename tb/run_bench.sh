@@ -26,6 +26,7 @@ runs=(
   "+test=regs"
   "+test=calib_behind"
   "+test=sat_count"
+  "+test=edges +seed=5"
 )
 design_json=${DESIGN_JSON:-design.json}
 pdk_verilog=${PDK_ROOT:-/missing-PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
