@@ -57,7 +57,9 @@ cycle t+2.
 In the cycle after ``reg_ack`` the requester may present the next request or
 lower ``reg_req``. ``reg_req`` need not fall between requests, so a requester
 that holds it high issues one request every three cycles. A write takes
-effect in cycle t+2, and a read returns the value of cycle t+1.
+effect in cycle t+2, and a read returns the value of cycle t+1. START is
+decided on the phase of cycle t+1. ABORT acts only if the phase is neither
+IDLE nor CLEAR in cycles t+1 and t+2. Either changes the phase in cycle t+3.
 
 2.2 Register map
 ----------------
@@ -87,9 +89,10 @@ The phase codes in STATUS are 0 IDLE, 1 NOISE, 2 CALIBRATE, 3 SWEEP,
 4 OUTPUT and 5 CLEAR. Busy is 1 in every phase but IDLE. Done is set when a
 run's end word (aborted or not) has been accepted, and is cleared by START.
 STATUS reads NOISE during the clear that START performs, CALIBRATE from the
-first complete calibration vector on (while earlier vectors drain and the
-reciprocals are formed), and CLEAR while an aborted run waits for its end
-word to be accepted.
+fourth cycle after the word that completes the first calibration vector is
+accepted (while earlier vectors drain and the reciprocals are formed), and
+CLEAR during the clear that ABORT performs and while an aborted run waits
+for its end word to be accepted.
 
 SWEEPS, LEADING, NOISE_SHIFT and CAL_SHIFT are sampled at START. A write
 during a run is stored and used by the next run.
@@ -158,15 +161,17 @@ formed. CALIBRATE then opens with that vector as its first.
 In CALIBRATE exactly 240 calibration vectors are admitted. After the 240th
 ``in_ready`` stays low until the next run. SWEEP starts when the last whitened
 sample has been written, and runs SWEEPS one-sided Jacobi sweeps followed by a
-norm pass. OUTPUT then sends the result stream of section 4 and returns to
-IDLE once the end word is accepted.
+norm pass. OUTPUT then sends the result stream of section 4. STATUS reads
+IDLE, with done set, from the second cycle after the end word is accepted.
 
 3.2 Input framing
 -----------------
 
 A word is accepted in each cycle in which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` is high only in NOISE and CALIBRATE, while the input
-stage can take a word, and never during reset or CLEAR.
+stage can take a word, and never during reset or CLEAR. After an ABORT
+write it can still be high in cycle t+2 (section 2.1), and a word accepted
+then is discarded with the aborted run.
 
 A vector is 16 words with coils 0 to 15 in order and one tag. A word with
 coil 0 always starts a new vector. The framing rules are listed below.
@@ -203,25 +208,30 @@ the whitened samples share one scale.
 Writing START and ABORT in one access performs ABORT alone. START while busy is
 ignored and sets START_BUSY. ABORT in IDLE has no effect.
 
-ABORT in NOISE, CALIBRATE or SWEEP enters CLEAR. For 16 cycles the top and
-every lane are cleared together with their clocks running, and words arriving
-on the ring meanwhile are discarded. The block then enters IDLE. Nothing is
-sent on the east port.
+ABORT in NOISE, CALIBRATE or SWEEP enters CLEAR in cycle t+3 (section 2.1),
+and ``in_ready`` is low from that cycle. For 16 cycles, t+3 to t+18, the top
+and every lane are cleared together with their clocks running, and words
+arriving on the ring meanwhile are discarded. The block enters IDLE in cycle
+t+19. Nothing is sent on the east port.
 
-ABORT in OUTPUT also enters CLEAR. A word that is presented on the east port
-stays presented until it is accepted, and the rest of the stream is discarded.
-An end word with bit 31 set is then sent, and the block enters IDLE once it
-has been accepted. This holds even when the presented word is the run's own
-end word, which is then followed by the aborted one. ABORT during CLEAR is
-ignored. The configuration registers keep their values through ABORT.
+ABORT in OUTPUT also enters CLEAR in cycle t+3. The word presented on the east
+port in that cycle stays presented until it is accepted, and the rest of the
+stream is discarded. An end word with bit 31 set is then sent, and the block
+enters IDLE once it has been accepted. This holds even when the presented word
+is the run's own end word, which is then followed by the aborted one. ABORT
+during CLEAR is ignored. The configuration registers keep their values through
+ABORT. NOISE_COUNT, CAL_COUNT, SKIP_COUNT, SWEEP_COUNT and ERROR keep their
+values through ABORT until the next START, as SAT_COUNT does (section 2.4). A
+MALFORMED or NOISE_IN_CAL event still in the input stage when ABORT is
+accepted may be lost.
 
-``rst_n`` must be held low for at least 16 cycles. From the first cycle in
-which ``rst_n`` is sampled low, ``in_ready``, ``out_valid`` and ``reg_ack``
-are low. If cycle 0 is the first cycle in which ``rst_n`` is sampled high,
-they stay low in cycles 0 to 3 and can first be high in cycle 4. A request or word presented meanwhile is not lost:
-it is taken once the port is ready. Reset returns every register to its reset
-value and the block to IDLE, and clears R even in a lane whose clock was
-gated.
+``rst_n`` must be held low for at least 16 cycles. If ``rst_n`` is first
+presented low in cycle c, ``in_ready``, ``out_valid`` and ``reg_ack`` are low
+from cycle c+1. If it is presented high from cycle 0 on, they stay low through
+cycle 4 and can first be high in cycle 5. A request or word presented
+meanwhile is not lost: it is taken once the port is ready. Reset returns every
+register to its reset value and the block to IDLE, and clears R even in a lane
+whose clock was gated.
 
 4 Result stream
 ===============
