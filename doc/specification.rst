@@ -218,6 +218,12 @@ With fill and drain a step takes about 1,070 cycles, and a same-bank step
 about 1,310, so a sweep takes about 32,600 cycles against the required
 40,000.
 
+These are the figures of ``MULTIPLIERS`` 4. Pass 1 takes
+ceil(4 / ``MULTIPLIERS``) cycles a row, and pass 2 and the QR update take
+ceil(12 / ``MULTIPLIERS``) cycles a row or an entry. At 2, 3 and 6
+multipliers pass 1 takes 524, 524 and 284 cycles, and pass 2 takes 1,552,
+1,040 and 528.
+
 6 Ring
 ======
 
@@ -312,7 +318,7 @@ inside the lane beside its pin. The ports are listed below.
 Port                              Dir   Function
 ================================= ===== ===================================================
 ``clk``, ``rst_n``                in    clock; reset from the top's reset pipeline
-``clock_enable``                  in    enables the lane's root clock gate
+``clock_enable``                  in    enables the lane's root clock gate, and commands, ring words and credits are taken from the cycle after the first cycle in which it is high
 ``lane_id[1:0]``                  in    tied lane number
 ``scan_enable``                   in    scan shift enable
 ``scan_in[1:0]``                  in    scan chain inputs
@@ -346,7 +352,7 @@ Port                              Dir   Function
 ``xa_wr_half``, ``xb_wr_half``    out   column half of the write
 ``xa_wr_data[31:0]``              out   write data
 ``xb_wr_data[31:0]``              out
-``xa_rd_data[31:0]``              in    read data, 5 cycles after the read enable
+``xa_rd_data[31:0]``              in    read data, on the pin 4 cycles after the read enable (5 from port register to input register, section 5.1)
 ``xb_rd_data[31:0]``              in
 ================================= ===== ===================================================
 
@@ -364,7 +370,7 @@ Op    Name      Action
 2     IDENT     write rows 240 to 255 of the lane's four columns as the identity
 3     PASS1     read 240 rows on both ports, form the sums and the rotation
 4     PASS2     read 256 rows on both ports, rotate and write them back; nothing if skipped
-5     NORM      read 240 rows on both ports, send alpha then beta, each as bits 31:0 then bits 39:32
+5     NORM      read 240 rows on both ports, send alpha then beta, each as one packet of two words (bits 31:0, then bits 39:32) whose row is its column
 6     DUMP      send row lane_id + 4 cmd_arg[1:0] as factor words
 7     VREAD     read 16 rows on port A and send them as vector words
 ===== ========= =================================================================
@@ -372,8 +378,8 @@ Op    Name      Action
 QR and whitening need no command: the lane takes every noise or calibration
 packet from its FIFO, and in CALIBRATE writes w(i) of column i through port A
 (columns k, k+8) or port B (k+4, k+12), half i div 8. ``cmd_clear`` clears
-R, the reciprocals, the FIFO, the credits and any command, with the lane's
-clock gates open.
+R, the reciprocals, the FIFO, the credits and any command. ``cmd_clear``
+opens the lane's clock gates itself, as reset does.
 
 8 Top
 =====
@@ -428,14 +434,14 @@ rounded up to two placement sites (0.92 um).
 ========================================= ===================
 Lane                                      Size
 ========================================= ===================
-Cell area with scan flops                 386,040 um2
-Core area at 50% utilization              772,080 um2
+Cell area with scan flops                 385,536 um2
+Core area at 50% utilization              771,072 um2
 Core height, 201 rows                     546.72 um
-Core width                                1,412.20 um
-Die                                       1,423.24 x 558.40 um
+Core width                                1,410.36 um
+Die                                       1,421.40 x 558.40 um
 ========================================= ===================
 
-The width above was fixed at RTL freeze and is kept. The netlist of run
+The flow holds the core width fixed at RTL freeze. The netlist of run
 record 13, in which the diagonal cell is flattened in synthesis, fills
 46.9% of that core.
 
@@ -482,11 +488,8 @@ Die height                                2,498.80 um
 ========================================= ===================
 
 The die is 3,308.20 by 2,498.80 um (8.27 mm2), with an aspect of 1.32.
-The lane's width follows its synthesized netlist at 50% utilization: the
-rebuilt lane of run record 11 is 1,421.40 um wide, 1.84 um narrower than
-before. The
-top's own cells fill about a tenth of the core area that the macros leave,
-so the outline is set by the lanes and the banks.
+The top's own cells fill about a tenth of the core area that the macros
+leave, so the outline is set by the lanes and the banks.
 
 10.3 Budgets and clock
 ----------------------
