@@ -264,9 +264,16 @@ and noise and calibration packets go to lane 0's FIFO. It alone writes lane
 0's FIFO, merging lane 3's packets with new vectors from the input stage. It
 changes source only between packets, and lane 3's packets have priority.
 
-A vector is admitted only while fewer than three vectors are in the
-triangle. At most 48 words are then in flight against 72 words of FIFOs and
-stages, so the ring can't deadlock.
+A vector is admitted only while fewer than four vectors are in the
+triangle. A vector has at most 16 words on the ring at once, since a lane
+sends at most one word for each word it takes, so at most 64 words are in
+flight against the 72 places of the four lane FIFOs and four 2-word stages.
+A lane waits on nothing outside itself but credits. If no word could move,
+every FIFO or stage that holds a word would wait for a full one after it,
+so all of them would be full, which needs 72 words, and the ring can't
+deadlock. Three vectors would leave lane 0 idle part of the time, because a
+vector takes about 513 cycles around the ring (171 cycles a vector at
+three).
 
 A packet's first entry waits for its coefficients when all four places of
 the lane's own FIFO are then taken, which needs the lane to get no credit
@@ -274,18 +281,12 @@ from the cycle after the previous packet's last entry to the cycle before
 the coefficients: at least 13 cycles in NOISE and 6 in CALIBRATE. In these
 phases no ring word waits for the east port, since factor, norm and vector
 words are sent only in SWEEP and OUTPUT, so a lane's two credits are held
-only while the next lane's 16-word FIFO is full. With at most three vectors
-in the ring that happens only with a packet of a third vector at its head,
-and the next lane, never held itself, stops taking words only while it
-waits for that packet's coefficients. A lane therefore goes at most 12
-cycles in NOISE and 5 in CALIBRATE without a credit. The wrap stage can
-hold lane 3 longer while it sends a new vector, but it starts one only
-between lane 3's packets. Lane 3 then places one or two words of its next
-packet in the wrap stage and reserves four more places, and no packet of
-12, 8 or 4 entries ends with all four taken. The top's own traffic does not reach
-the case, and only a source that holds credits back longer, as the lane
-unit bench does, reaches it. These bounds are derived from the RTL and are
-not proved.
+only while the next lane's 16-word FIFO is full. With four vectors in the
+ring that can happen while the next lane waits for a packet's
+coefficients, so the top's own traffic can reach the case, as the lane
+unit bench does with a source that holds credits back. The scheduler then
+keeps the entry's column and issues it with the next own place. The
+bounds of this paragraph are derived from the RTL and are not proved.
 
 7 Lane
 ======

@@ -224,8 +224,10 @@ module alder_cce_formatter (
   // --------------------------------------------------------------------------
   // End word
   // --------------------------------------------------------------------------
+  // A flush empties the FIFO, so an end word still waiting to enter it is
+  // dropped with the stream.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || clear || flush) begin
       end_pending <= 1'b0;
     end else if (send_end) begin
       end_pending <= 1'b1;

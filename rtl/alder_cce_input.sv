@@ -36,6 +36,8 @@ module alder_cce_input (
   input  logic        packet_take
 );
 
+  localparam logic [2:0] TRIANGLE_VECTORS = 3'd4;
+
   typedef enum logic [1:0] {
     BUFFER_EMPTY,
     BUFFER_HELD,
@@ -84,7 +86,7 @@ module alder_cce_input (
   logic               start_send;
   logic               drop_held;
   logic               load_word;
-  logic [1:0]         triangle_count;
+  logic [2:0]         triangle_count;
 
   // --------------------------------------------------------------------------
   // West port registers
@@ -174,11 +176,11 @@ module alder_cce_input (
   // Admission
   // --------------------------------------------------------------------------
   // A noise vector is dropped in CALIBRATE. Otherwise a held vector waits
-  // until its phase admits it and fewer than three vectors are in the
+  // until its phase admits it and fewer than four vectors are in the
   // triangle.
   assign admissible = held_tag ? admit_calibration : admit_noise;
   assign drop_held = (buffer_state == BUFFER_HELD) & ~held_tag & drop_noise;
-  assign start_send = (buffer_state == BUFFER_HELD) & admissible & ~drop_held & (triangle_count != 2'd3);
+  assign start_send = (buffer_state == BUFFER_HELD) & admissible & ~drop_held & (triangle_count != TRIANGLE_VECTORS);
   assign load_word = (buffer_state == BUFFER_SENDING) & (~packet_valid | packet_take);
 
   always_ff @(posedge clk) begin
@@ -219,16 +221,16 @@ module alder_cce_input (
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear) begin
-      triangle_count <= 2'd0;
+      triangle_count <= 3'd0;
     end else if (start_send && !retire) begin
-      triangle_count <= triangle_count + 2'd1;
+      triangle_count <= triangle_count + 3'd1;
     end else if (retire && !start_send) begin
-      triangle_count <= triangle_count - 2'd1;
+      triangle_count <= triangle_count - 3'd1;
     end
   end
 
   assign calibration_held = (buffer_state == BUFFER_HELD) & held_tag;
-  assign triangle_empty = (triangle_count == 2'd0);
+  assign triangle_empty = (triangle_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear) begin
@@ -303,9 +305,13 @@ module alder_cce_input (
     end
   end
 
-  buffer_write_free: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
+  // A retire packet can still reach the wrap stage while the clear lasts,
+  // after the count has been cleared.
+  buffer_write_free: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
     !write_valid || (buffer_state == BUFFER_EMPTY));
-  triangle_count_low: assert property (@(posedge clk) disable iff (!checks_on || !reset_n)
-    !retire || (triangle_count != 2'd0) || start_send);
+  triangle_count_low: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
+    !retire || (triangle_count != 3'd0) || start_send);
+  triangle_count_high: assert property (@(posedge clk) disable iff (!checks_on || !reset_n || clear)
+    triangle_count <= TRIANGLE_VECTORS);
 
 endmodule

@@ -214,6 +214,11 @@ module alder_cce_sequencer (
   assign drop_noise = (state == S_CALIBRATE);
   assign flush = (state == S_ABORT_CLEAR) | (state == S_ABORT_END);
 
+  // Done is set on the edge that enters IDLE, so that STATUS never reads
+  // IDLE without it after an end word.
+  assign done_set = end_accepted & ~(abort_run & abortable)
+                  & ((state == S_END_WAIT) | (state == S_ABORT_WAIT));
+
   // --------------------------------------------------------------------------
   // Unit clear
   // --------------------------------------------------------------------------
@@ -336,7 +341,6 @@ module alder_cce_sequencer (
       select_leading <= 1'b0;
       send_end <= 1'b0;
       end_aborted <= 1'b0;
-      done_set <= 1'b0;
       sweep_finished <= 1'b0;
       skipped_pairs <= '0;
     end else begin
@@ -350,7 +354,6 @@ module alder_cce_sequencer (
       select_clear <= 1'b0;
       select_leading <= 1'b0;
       send_end <= 1'b0;
-      done_set <= 1'b0;
       sweep_finished <= 1'b0;
       skipped_pairs <= '0;
       done_seen <= done_seen | sts_done_q;
@@ -659,7 +662,6 @@ module alder_cce_sequencer (
 
           S_END_WAIT: begin
             if (end_accepted) begin
-              done_set <= 1'b1;
               bank_mode <= {8{MODE_NONE}};
               state <= S_IDLE;
             end
@@ -694,7 +696,6 @@ module alder_cce_sequencer (
 
           S_ABORT_WAIT: begin
             if (end_accepted) begin
-              done_set <= 1'b1;
               state <= S_IDLE;
             end
           end
