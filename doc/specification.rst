@@ -207,7 +207,8 @@ products and 1 of hand-off. The row schedule counts on this figure.
 5.3 Throughput
 --------------
 
-Lane 0 bounds the QR rate. It updates 36 off-diagonal entries a vector at 12
+Lane 0 bounds the QR rate, since four vectors can share the ring (section
+6.2). It updates 36 off-diagonal entries a vector at 12
 real products each, 3 cycles each with 4 multipliers (108 cycles), and forms 4
 rotations of 12 cycles (48), so a vector takes 156 cycles against the
 required 170.
@@ -557,7 +558,8 @@ release 1.1); the units were not counted again.
 The lane is larger than estimated because of its multipliers: the diagonal
 cell's four multipliers and the rotator's four take about three quarters of
 its cells. ``MULTIPLIERS`` is 4, the smallest setting that meets both
-throughput targets (2 gives 248 cycles per noise vector, 3 gives 184).
+throughput targets (2 gives 264 cycles per noise vector, 3 gives 192, by
+lane 0's work in section 5.3).
 The top's crossbar carries 32-bit words between every bank and every lane
 port, and is two thirds of the estimate on its own.
 
