@@ -248,10 +248,8 @@ Target                      Result
 ``make abstract-lane``      the lane's LEF and Liberty at slow, fast and typical, from the final stage
 ``make synth-top`` to
 ``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas and slew misses only
-``make eco``                release 1.3's functional ECO on the top's final database (section 7)
-``make final-eco``          the ECO'd top's ``final.odb``, ``final.v``, SPEF and merged GDS under ``build/alder_cce_eco/``
-``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO'd top
-``make signoff``            every level and the ECO, ``signoff run`` on each, scan shift, bank latency, reset, flat timing, insertion
+``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the top, from each level's final database
+``make signoff``            every level, ``signoff run`` on each, scan shift, bank latency, reset, register file bench, flat timing, insertion
 ``make check-floorplan``    the floorplan check on the placed lane and the top's grid
 ``make ci-flow``            the check and its test, on views of the placed lane
 =========================== =========================================================
@@ -532,7 +530,7 @@ at any flop or macro clock pin.
 ---------
 
 ``make handoff`` writes the views below under ``build/handoff/``, from the
-lane's final database and the ECO'd top's (release 1.3). The top's views are
+final databases of the lane and of the top. The top's views are
 those that chip integration uses. The
 lane's are the views that the top was built with.
 
@@ -680,20 +678,24 @@ at ff and +0.070 ns at tt.
 7.1 Flow
 --------
 
-Release 1.3 adds the register SAT_COUNT (interface, section 2.4) to release
-1.2's routed top by a functional ECO, as a change after freeze would be made.
-The lanes, the banks, the top's pins and its wiring stay as released. The
-design has no spare cells, so the ECO adds cells on every layer and is not a
-metal-only change.
+The checkout's sources contain the register SAT_COUNT (interface, section
+2.4), and the top is built from them. The ECO's scripts, patches and sign-off
+configuration stay in the tree, outside the build and the continuous
+integration, and run at commit 154233b, whose ``make signoff`` builds and
+signs off the ECO'd top as well.
 
-Release 1.2's RTL and scripts are unchanged, so ``make`` still rebuilds its
-databases. The change is the patch set in ``eco/`` (RTL, reference model,
-testbench and tests), which ``flow/eco_source.sh`` applies to a copy of the
-sources under ``build/eco/src/`` and never to the checkout. The stages are
-listed below.
+Release 1.3 added SAT_COUNT to release 1.2's routed top by a functional ECO,
+as a change after freeze would be made. The lanes, the banks, the top's pins
+and its wiring stayed as released. The design has no spare cells, so the ECO
+adds cells on every layer and is not a metal-only change.
+
+The change is the patch set in ``eco/`` (RTL, reference model, testbench and
+tests), which ``flow/eco_source.sh`` applies to a copy of release 1.2's
+sources under ``build/eco/src/``. The stages, which are make targets at
+commit 154233b, are listed below.
 
 =================== =======================================================================
-Target              Work
+Stage               Work
 =================== =======================================================================
 ``eco-source``      patched copy, its test cases regenerated from the patched model
 ``synth-eco``       the patched top, synthesized by ``flow/synth.sh`` with the top's settings
