@@ -612,8 +612,26 @@ First entry column        The row scheduler sets a packet's first entry column
                           again (record 19).
 Saturation count          Release 1.3 adds SAT_COUNT, since ERROR bit 0 gives
                           software no magnitude by which to choose NOISE_SHIFT
-                          and CAL_SHIFT. The change is the patch set in
-                          ``eco/`` (register file, sequencer, top wiring) and is
-                          built as a functional ECO on release 1.2's routed top,
-                          whose RTL and scripts stay unchanged (record 23).
+                          and CAL_SHIFT. It was built as a functional ECO on
+                          release 1.2's routed top (record 23), and its patch
+                          set in ``eco/`` is part of the sources since record 25.
+End word at ABORT         An ABORT while the end word waited to enter the east
+                          FIFO left the block in CLEAR until reset, since the
+                          flush emptied the FIFO but kept the end word pending.
+                          The flush now drops it (record 25).
+Done with IDLE            STATUS read IDLE with done clear in the cycle after
+                          the end word's acceptance, because done was set one
+                          cycle after the phase. Done is now set on the edge
+                          that enters IDLE (record 25).
+Input checks in a clear   The input stage's assertions fired on a legal ABORT
+                          when a retire packet reached the wrap stage after
+                          the clear had zeroed the count. They are off while
+                          the clear lasts, as those of the ring stages are
+                          (record 25).
+Four vectors admitted     With three vectors in the triangle a source that
+                          always had a vector got 171.0 cycles a vector against
+                          the required 170, because a vector's 16 rows take
+                          about 513 cycles around the ring. Four are admitted,
+                          and section 6.2 gives the deadlock argument for them
+                          (record 25).
 ========================= ==========================================================
