@@ -207,7 +207,8 @@ products and 1 of hand-off. The row schedule counts on this figure.
 5.3 Throughput
 --------------
 
-Lane 0 bounds the QR rate. It updates 36 off-diagonal entries a vector at 12
+Lane 0 bounds the QR rate, since four vectors can share the ring (section
+6.2). It updates 36 off-diagonal entries a vector at 12
 real products each, 3 cycles each with 4 multipliers (108 cycles), and forms 4
 rotations of 12 cycles (48), so a vector takes 156 cycles against the
 required 170.
@@ -217,6 +218,12 @@ in at most 40 cycles, and rotates 256 rows in pass 2 at 3 cycles a row (768).
 With fill and drain a step takes about 1,070 cycles, and a same-bank step
 about 1,310, so a sweep takes about 32,600 cycles against the required
 40,000.
+
+These are the figures of ``MULTIPLIERS`` 4. Pass 1 takes
+ceil(4 / ``MULTIPLIERS``) cycles a row, and pass 2 and the QR update take
+ceil(12 / ``MULTIPLIERS``) cycles a row or an entry. At 2, 3 and 6
+multipliers pass 1 takes 524, 524 and 284 cycles, and pass 2 takes 1,552,
+1,040 and 528.
 
 6 Ring
 ======
@@ -258,9 +265,16 @@ and noise and calibration packets go to lane 0's FIFO. It alone writes lane
 0's FIFO, merging lane 3's packets with new vectors from the input stage. It
 changes source only between packets, and lane 3's packets have priority.
 
-A vector is admitted only while fewer than three vectors are in the
-triangle. At most 48 words are then in flight against 72 words of FIFOs and
-stages, so the ring can't deadlock.
+A vector is admitted only while fewer than four vectors are in the
+triangle. A vector has at most 16 words on the ring at once, since a lane
+sends at most one word for each word it takes, so at most 64 words are in
+flight against the 72 places of the four lane FIFOs and four 2-word stages.
+A lane waits on nothing outside itself but credits. If no word could move,
+every FIFO or stage that holds a word would wait for a full one after it,
+so all of them would be full, which needs 72 words, and the ring can't
+deadlock. Three vectors would leave lane 0 idle part of the time, because a
+vector takes about 513 cycles around the ring (171 cycles a vector at
+three).
 
 A packet's first entry waits for its coefficients when all four places of
 the lane's own FIFO are then taken, which needs the lane to get no credit
@@ -268,18 +282,12 @@ from the cycle after the previous packet's last entry to the cycle before
 the coefficients: at least 13 cycles in NOISE and 6 in CALIBRATE. In these
 phases no ring word waits for the east port, since factor, norm and vector
 words are sent only in SWEEP and OUTPUT, so a lane's two credits are held
-only while the next lane's 16-word FIFO is full. With at most three vectors
-in the ring that happens only with a packet of a third vector at its head,
-and the next lane, never held itself, stops taking words only while it
-waits for that packet's coefficients. A lane therefore goes at most 12
-cycles in NOISE and 5 in CALIBRATE without a credit. The wrap stage can
-hold lane 3 longer while it sends a new vector, but it starts one only
-between lane 3's packets. Lane 3 then places one or two words of its next
-packet in the wrap stage and reserves four more places, and no packet of
-12, 8 or 4 entries ends with all four taken. The top's own traffic does not reach
-the case, and only a source that holds credits back longer, as the lane
-unit bench does, reaches it. These bounds are derived from the RTL and are
-not proved.
+only while the next lane's 16-word FIFO is full. With four vectors in the
+ring that can happen while the next lane waits for a packet's
+coefficients, so the top's own traffic can reach the case, as the lane
+unit bench does with a source that holds credits back. The scheduler then
+keeps the entry's column and issues it with the next own place. The
+bounds of this paragraph are derived from the RTL and are not proved.
 
 7 Lane
 ======
@@ -312,7 +320,7 @@ inside the lane beside its pin. The ports are listed below.
 Port                              Dir   Function
 ================================= ===== ===================================================
 ``clk``, ``rst_n``                in    clock; reset from the top's reset pipeline
-``clock_enable``                  in    enables the lane's root clock gate
+``clock_enable``                  in    enables the lane's root clock gate, and commands, ring words and credits are taken from the cycle after the first cycle in which it is high
 ``lane_id[1:0]``                  in    tied lane number
 ``scan_enable``                   in    scan shift enable
 ``scan_in[1:0]``                  in    scan chain inputs
@@ -346,7 +354,7 @@ Port                              Dir   Function
 ``xa_wr_half``, ``xb_wr_half``    out   column half of the write
 ``xa_wr_data[31:0]``              out   write data
 ``xb_wr_data[31:0]``              out
-``xa_rd_data[31:0]``              in    read data, 5 cycles after the read enable
+``xa_rd_data[31:0]``              in    read data, on the pin 4 cycles after the read enable (5 from port register to input register, section 5.1)
 ``xb_rd_data[31:0]``              in
 ================================= ===== ===================================================
 
@@ -364,7 +372,7 @@ Op    Name      Action
 2     IDENT     write rows 240 to 255 of the lane's four columns as the identity
 3     PASS1     read 240 rows on both ports, form the sums and the rotation
 4     PASS2     read 256 rows on both ports, rotate and write them back; nothing if skipped
-5     NORM      read 240 rows on both ports, send alpha then beta, each as bits 31:0 then bits 39:32
+5     NORM      read 240 rows on both ports, send alpha then beta, each as one packet of two words (bits 31:0, then bits 39:32) whose row is its column
 6     DUMP      send row lane_id + 4 cmd_arg[1:0] as factor words
 7     VREAD     read 16 rows on port A and send them as vector words
 ===== ========= =================================================================
@@ -372,8 +380,8 @@ Op    Name      Action
 QR and whitening need no command: the lane takes every noise or calibration
 packet from its FIFO, and in CALIBRATE writes w(i) of column i through port A
 (columns k, k+8) or port B (k+4, k+12), half i div 8. ``cmd_clear`` clears
-R, the reciprocals, the FIFO, the credits and any command, with the lane's
-clock gates open.
+R, the reciprocals, the FIFO, the credits and any command. ``cmd_clear``
+opens the lane's clock gates itself, as reset does.
 
 8 Top
 =====
@@ -428,14 +436,14 @@ rounded up to two placement sites (0.92 um).
 ========================================= ===================
 Lane                                      Size
 ========================================= ===================
-Cell area with scan flops                 386,040 um2
-Core area at 50% utilization              772,080 um2
+Cell area with scan flops                 385,536 um2
+Core area at 50% utilization              771,072 um2
 Core height, 201 rows                     546.72 um
-Core width                                1,412.20 um
-Die                                       1,423.24 x 558.40 um
+Core width                                1,410.36 um
+Die                                       1,421.40 x 558.40 um
 ========================================= ===================
 
-The width above was fixed at RTL freeze and is kept. The netlist of run
+The flow holds the core width fixed at RTL freeze. The netlist of run
 record 13, in which the diagonal cell is flattened in synthesis, fills
 46.9% of that core.
 
@@ -482,11 +490,8 @@ Die height                                2,498.80 um
 ========================================= ===================
 
 The die is 3,308.20 by 2,498.80 um (8.27 mm2), with an aspect of 1.32.
-The lane's width follows its synthesized netlist at 50% utilization: the
-rebuilt lane of run record 11 is 1,421.40 um wide, 1.84 um narrower than
-before. The
-top's own cells fill about a tenth of the core area that the macros leave,
-so the outline is set by the lanes and the banks.
+The top's own cells fill about a tenth of the core area that the macros
+leave, so the outline is set by the lanes and the banks.
 
 10.3 Budgets and clock
 ----------------------
@@ -553,7 +558,8 @@ release 1.1); the units were not counted again.
 The lane is larger than estimated because of its multipliers: the diagonal
 cell's four multipliers and the rotator's four take about three quarters of
 its cells. ``MULTIPLIERS`` is 4, the smallest setting that meets both
-throughput targets (2 gives 248 cycles per noise vector, 3 gives 184).
+throughput targets (2 gives 264 cycles per noise vector, 3 gives 192, by
+lane 0's work in section 5.3).
 The top's crossbar carries 32-bit words between every bank and every lane
 port, and is two thirds of the estimate on its own.
 
@@ -606,8 +612,26 @@ First entry column        The row scheduler sets a packet's first entry column
                           again (record 19).
 Saturation count          Release 1.3 adds SAT_COUNT, since ERROR bit 0 gives
                           software no magnitude by which to choose NOISE_SHIFT
-                          and CAL_SHIFT. The change is the patch set in
-                          ``eco/`` (register file, sequencer, top wiring) and is
-                          built as a functional ECO on release 1.2's routed top,
-                          whose RTL and scripts stay unchanged (record 23).
+                          and CAL_SHIFT. It was built as a functional ECO on
+                          release 1.2's routed top (record 23), and its patch
+                          set in ``eco/`` is part of the sources since record 25.
+End word at ABORT         An ABORT while the end word waited to enter the east
+                          FIFO left the block in CLEAR until reset, since the
+                          flush emptied the FIFO but kept the end word pending.
+                          The flush now drops it (record 25).
+Done with IDLE            STATUS read IDLE with done clear in the cycle after
+                          the end word's acceptance, because done was set one
+                          cycle after the phase. Done is now set on the edge
+                          that enters IDLE (record 25).
+Input checks in a clear   The input stage's assertions fired on a legal ABORT
+                          when a retire packet reached the wrap stage after
+                          the clear had zeroed the count. They are off while
+                          the clear lasts, as those of the ring stages are
+                          (record 25).
+Four vectors admitted     With three vectors in the triangle a source that
+                          always had a vector got 171.0 cycles a vector against
+                          the required 170, because a vector's 16 rows take
+                          about 513 cycles around the ring. Four are admitted,
+                          and section 6.2 gives the deadlock argument for them
+                          (record 25).
 ========================= ==========================================================
