@@ -224,7 +224,6 @@ module alder_tb;
   int          own_end_index;
   longint      accept_cycles [MAX_EXPECT_WORDS];
   longint      abort_cycle;
-  bit          abort_optional;
   bit          end_word_seen;
   longint      end_word_cycle;
   longint      start_cycle;
@@ -543,13 +542,12 @@ module alder_tb;
     end
   endtask
 
-  // An ABORT presented in cycle t takes effect in t+2, and CLEAR begins in
-  // abort_cycle, t+3. The words accepted up to abort_cycle and a word left
-  // standing in it belong to the stream, and exactly one aborted end word
-  // follows, also when that word is the run's end word. The phase may still
-  // read OUTPUT in the cycle after an end word, so one accepted in either of
-  // the two cycles before abort_cycle may or may not be followed by an
-  // aborted end word.
+  // An ABORT presented in cycle t in OUTPUT begins CLEAR in abort_cycle, t+3.
+  // The words accepted up to abort_cycle and a word left standing in it
+  // belong to the stream, and exactly one aborted end word follows. The phase
+  // stays OUTPUT in the cycle after the end word is accepted, so an end word
+  // accepted in abort_cycle or in either of the two cycles before it is
+  // followed by an aborted one too.
   task automatic watch_abort();
     if (!judging || cycle != abort_cycle) return;
     if (!stream_done) begin
@@ -557,7 +555,6 @@ module alder_tb;
     end
     else if (end_word_cycle >= cycle - 2) begin
       abort_end_index = east_index;
-      abort_optional = end_word_cycle != cycle;
       stream_done = 1'b0;
       east_armed = 1'b1;
     end
@@ -819,7 +816,6 @@ module alder_tb;
     end_flags_extra = 32'd0;
     abort_expected = 1'b0;
     abort_cycle = -1;
-    abort_optional = 1'b0;
     if (east_total > expect_count) fail($sformatf("case %s holds %0d result words, LEADING %0d needs %0d", case_name, expect_count, leading, east_total));
   endtask
 
@@ -1652,8 +1648,8 @@ module alder_tb;
   // vector. +part=retire, ends or rate runs one part alone.
   localparam int RETIRE_VECTORS  = 6;
   localparam int LONG_GAP        = 150;
-  localparam int BEFORE_RISE     = 16;
-  localparam int AFTER_RISE      = 8;
+  localparam int BEFORE_RISE     = 12;
+  localparam int AFTER_RISE      = 4;
   localparam int RISE_TIMEOUT    = 3000;
   localparam int LAST_BEFORE     = 4;
   localparam int LAST_AFTER      = 6;
@@ -1758,30 +1754,27 @@ module alder_tb;
     if (cycle != end_word_cycle) fail($sformatf("the end word of cycle %0d was seen in cycle %0d", end_word_cycle, cycle));
   endtask
 
-  // STATUS from a request presented in cycle E+offset after the end word of
-  // cycle E, then every third cycle: busy, then IDLE with done for good
-  task automatic status_after_end(int offset);
+  // Two reads of STATUS, the first from a request presented in cycle
+  // E+offset after the end word of cycle E. Each returns a cycle from E+2
+  // on, which must read IDLE with done.
+  task automatic status_after_end(int offset, output string seen);
     logic [31:0] value;
-    string seen;
-    bit idle;
     if (cycle != end_word_cycle) fail($sformatf("STATUS after the end word of cycle %0d asked in cycle %0d", end_word_cycle, cycle));
     wait_cycles(offset - 1);
     seen = "";
-    idle = 1'b0;
-    for (int read = 0; read < 6 && !(idle && read >= 2); read++) begin
+    repeat (2) begin
       read_register(STATUS, value);
       seen = {seen, $sformatf(" E+%0d %02h", cycle - 2 - end_word_cycle, value)};
-      if (value == DONE) idle = 1'b1;
-      else if (idle || (value != status_word(PHASE_OUTPUT) && value != status_word(PHASE_CLEAR))) fail({"STATUS after the end word:", seen});
+      if (value != DONE) fail({"STATUS after the end word, from requests presented in", seen, ", expected 10 (IDLE, done)"});
     end
-    if (!idle) fail({"STATUS not IDLE with done after the end word:", seen});
-    $display("STATUS after the end word:%s", seen);
   endtask
 
   task automatic normal_run(int status_offset);
+    string seen;
     begin_run(FULL_RATE);
     wait_stream_end();
-    status_after_end(status_offset);
+    status_after_end(status_offset, seen);
+    $display("STATUS after the end word:%s", seen);
     end_run();
   endtask
 
@@ -1818,19 +1811,15 @@ module alder_tb;
       waited = waited + 1;
     end
 
-    // the end word ahead of ABORT, an aborted end word, or neither where allowed
+    // the end word well ahead of ABORT, or an aborted end word
     if (stream_done && !abort_expected) begin
       outcome = $sformatf("end word in L%s, ABORT ignored", signed_offset(end_word_cycle - last_cycle));
       expect_register(STATUS, DONE, "STATUS after ABORT in IDLE");
     end
     else if (stream_done) begin
-      outcome = $sformatf("%0d stream words, aborted end word in L%s", abort_end_index, signed_offset(end_word_cycle - last_cycle));
-      status_after_end(status_offset);
-    end
-    else if (abort_optional) begin
-      outcome = $sformatf("end word in L%s, ABORT ignored", signed_offset(end_word_cycle - last_cycle));
-      east_disarm();
-      expect_register(STATUS, DONE, "STATUS after ABORT behind the end word");
+      status_after_end(status_offset, outcome);
+      outcome = $sformatf("%0d stream words, aborted end word in L%s, STATUS%s",
+                          abort_end_index, signed_offset(end_word_cycle - last_cycle), outcome);
     end
     else begin
       read_register(STATUS, value);
@@ -1841,12 +1830,12 @@ module alder_tb;
       fail($sformatf("the last word before the end word came in cycle %0d, the reference run gives %0d", accept_cycles[own_end_index - 1], last_cycle));
     end
     $display("ABORT presented in L%s, CLEAR from L%s: %s", signed_offset(offset), signed_offset(offset + 3), outcome);
-    expect_register(ERROR, config_words[10] | end_flags_extra, "ERROR after ABORT near the end word");
-    west_end();
 
-    // A START within about 15 cycles of an end word spoils column 0's norm
-    // in the next run, so the next START waits 20 cycles.
-    wait_cycles(20);
+    // in_valid falls before the next START, as after other runs: a word still
+    // presented from this run when START is written spoils column 0 of the
+    // next run's result
+    west_end();
+    expect_register(ERROR, config_words[10] | end_flags_extra, "ERROR after ABORT near the end word");
     expect_config(config_words, "configuration after ABORT near the end word");
   endtask
 
@@ -2001,7 +1990,6 @@ module alder_tb;
     abort_flags = 32'd0;
     own_end_index = 0;
     abort_cycle = -1;
-    abort_optional = 1'b0;
     end_word_seen = 1'b0;
     end_word_cycle = 0;
     start_cycle = 0;
