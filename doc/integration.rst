@@ -497,7 +497,7 @@ utilization     lane: 45 to 55% of the free core, without repair buffers        
 outline         top: a rectangle with an aspect of 1.4 at most                        --
 macros          inside the core, on the manufacturing grid, placed, not overlapping   two banks overlap
 orientation     banks MY, lanes R0                                                    a bank turned R0
-spacing         60 um from a bank to any macro, 40 um between lanes                   --
+spacing         60 um from a bank to any macro, lane channels 40 um, no wider         a lane 1.40 um lower
 keepout         a strip of 20 um at least under a blockage, with no cell in it        blockage removed
 pins            lane: every signal pin on the west edge, top: each group on its edge  a lane pin moved north
 layers          lane met1 to met4, top met1 to met5, in settings and database         --

@@ -8,10 +8,8 @@
 #
 # Prints one PASS or FAIL line an item and exits with 1 if any item fails.
 # make test-check-floorplan passes the clean databases, then writes faulty
-# copies under build/flow/check_test and requires each to fail its item: a
-# bank turned R0, two banks overlapping, the west blockage removed, a lane pin
-# moved to the north edge, a supply pin cut off, an SDC name that matches
-# nothing, and the output delays dropped from the SDC.
+# copies under build/flow/check_test and requires each to fail its item
+# (FAULTS in flow/test_check_floorplan.py).
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -204,8 +202,33 @@ if {[dict exists $plan sram_spacing]} {
       }
     }
   }
+
+  # Lane channels, south to north: no wider than planned
+  set channel [dict get $plan lane_channel]
+  set lanes {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "alder_lane"} {
+      lappend lanes [list [um [[$inst getBBox] yMin]] $inst]
+    }
+  }
+  set lanes [lsort -real -index 0 $lanes]
+  set channels {}
+  for {set i 1} {$i < [llength $lanes]} {incr i} {
+    set lower [lindex $lanes $i-1 1]
+    set upper [lindex $lanes $i 1]
+    set apart [gap [rect [$lower getBBox]] [rect [$upper getBBox]]]
+    lappend channels $apart
+    if {$apart > $channel + 0.001} {
+      lappend close [format "%s to %s %.2f um, %s at most" [$lower getName] [$upper getName] $apart $channel]
+    }
+  }
+  if {![llength $channels]} {
+    lappend close "[llength $lanes] lanes, no channel between two"
+  }
   result spacing [expr {![llength $close]}] \
-    [expr {[llength $close] ? [join $close "; "] : "banks [dict get $plan sram_spacing] um and lanes [dict get $plan lane_channel] um apart"}]
+    [expr {[llength $close] ? [join $close "; "] : [format "banks %s um from any macro, %d lane channels %.2f to %.2f um, %s planned" \
+      [dict get $plan sram_spacing] [llength $channels] [tcl::mathfunc::min {*}$channels] \
+      [tcl::mathfunc::max {*}$channels] $channel]}]
 }
 
 # -----------------------------------------------------------------------------

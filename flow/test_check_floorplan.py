@@ -21,15 +21,22 @@ DATABASES = {
 # must fail
 FAULTS = [
     ("bank_turned_r0", "alder_cce",
-     "set bank [lindex [banks] 0]\n"
+     "set bank [lindex [macros sky130_sram_2kbyte_1rw1r_32x512_8] 0]\n"
      "$bank setPlacementStatus PLACED\n"
      "$bank setOrient R0", None, "orientation"),
     ("banks_overlap", "alder_cce",
-     "lassign [banks] first second\n"
+     "lassign [macros sky130_sram_2kbyte_1rw1r_32x512_8] first second\n"
      "$second setPlacementStatus PLACED\n"
      "$second setLocation {*}[$first getLocation]", None, "macros"),
     ("keepout_removed", "alder_cce",
      "foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }", None, "keepout"),
+    ("lane_channel_wide", "alder_cce",
+     "set lane [lindex [macros alder_lane] end]\n"
+     "set status [$lane getPlacementStatus]\n"
+     "$lane setPlacementStatus PLACED\n"
+     "lassign [$lane getLocation] x y\n"
+     "$lane setLocation $x [expr {$y - round(1.40 * [[ord::get_db_tech] getDbUnitsPerMicron])}]\n"
+     "$lane setPlacementStatus $status", None, "spacing"),
     ("pin_moved_north", "alder_lane",
      "set die [$block getDieArea]\n"
      "place_pin -pin_name ring_in_valid -layer met2 -pin_size {0.14 1.0} -force_to_die_boundary \\\n"
@@ -46,10 +53,10 @@ FAULTS = [
 
 PRELUDE = """
 set block [ord::get_db_block]
-proc banks {} {
+proc macros {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    if {[[$inst getMaster] getName] eq $master} {
       lappend found $inst
     }
   }
