@@ -271,11 +271,12 @@ signoff:
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-check-floorplan: place-lane floorplan-top
+# On the placed databases, where the chains are stitched
+check-floorplan: place-lane place-top
 	$(call orfs,alder_lane) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/$(LANE)/place.odb
 	$(call orfs,alder_cce) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/$(TOP)/pdn.odb
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/$(TOP)/place.odb
 
 test-check-floorplan: check-floorplan
 	python3 flow/test_check_floorplan.py

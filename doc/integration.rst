@@ -252,7 +252,7 @@ Target                      Result
 ``make final-eco``          the ECO'd top's ``final.odb``, ``final.v``, SPEF and merged GDS under ``build/alder_cce_eco/``
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the ECO'd top
 ``make signoff``            every level and the ECO, ``signoff run`` on each, scan shift, bank latency, reset, flat timing, insertion
-``make check-floorplan``    the floorplan check on the placed lane and the top's grid
+``make check-floorplan``    the floorplan check on the placed lane and the placed top
 ``make ci-flow``            the check and its test, on views of the placed lane
 =========================== =========================================================
 
@@ -485,8 +485,9 @@ read, carry no gate area.
 5.3 Floorplan check
 -------------------
 
-``flow/check_floorplan.tcl`` reads a level's database with its Liberty and
-func SDC and fails when an item listed below fails.
+``flow/check_floorplan.tcl`` reads a level's placed database with its Liberty,
+func SDC and chain list (``scan_chains.txt``) and fails when an item listed
+below fails or cannot be checked.
 ``flow/test_check_floorplan.py`` writes faulty copies of both levels and
 requires each to fail its item.
 
@@ -501,7 +502,14 @@ spacing         60 um from a bank to any macro, lane channels 40 um, no wider   
 keepout         a strip of 20 um at least under a blockage, with no cell in it        blockage removed
 pins            lane: every signal pin on the west edge, top: each group on its edge  a lane pin moved north
 layers          lane met1 to met4, top met1 to met5, in settings and database         --
-scan            no plain flop, every scan enable and scan input connected             --
+scan            no plain flop, every scan enable connected, each chain traced from    a chain broken, a
+                ``scan_in`` to ``scan_out`` through the flops and lockup latches      flop's own output,
+                listed, every scan flop in a chain                                    a flop bypassed or
+                                                                                      left out, no chain,
+                                                                                      a list that differs,
+                                                                                      is missing, unread
+                                                                                      or empty, a port
+                                                                                      removed
 supply          every supply pin on a supply net, and supply pins on the block        a supply pin cut off
 sdc             every name in the SDC matches                                         an unmatched port
 constrained     ``check_setup`` reports nothing                                       output delays dropped

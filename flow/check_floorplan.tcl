@@ -1,11 +1,13 @@
 # =============================================================================
-# check_floorplan.tcl : floorplan, constraints and supply of one level
+# check_floorplan.tcl : floorplan, scan chains, constraints and supply of a level
 # =============================================================================
 #
 # usage: make check-floorplan
 #    or: make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/LEVEL/config.mk \
-#          run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_DB=DATABASE
+#          run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_DB=DATABASE [CHECK_CHAINS=LIST]
 #
+# CHECK_DB is a placed database. The chain list is the one that placement
+# wrote, build/LEVEL/scan_chains.txt, unless CHECK_CHAINS names another.
 # Prints one PASS or FAIL line an item and exits with 1 if any item fails.
 # make test-check-floorplan passes the clean databases, then writes faulty
 # copies under build/flow/check_test and requires each to fail its item
@@ -342,11 +344,11 @@ result layers [expr {$settings eq [list $bottom_layer $top_layer] && ![llength $
     [expr {[llength $above] ? ", [join [lsort -unique $above] {, }]" : ", no pin or grid above"}]]
 
 # -----------------------------------------------------------------------------
-# Scan flops
+# Scan flops and chains
 # -----------------------------------------------------------------------------
 set plain {}
 set open_scan {}
-set scan 0
+set scan_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![is_flop $master]} {
@@ -356,17 +358,180 @@ foreach inst $cells {
     lappend plain [$inst getName]
     continue
   }
-  incr scan
+  lappend scan_flops $inst
   foreach pin {SCE SCD} {
     if {[[$inst findITerm $pin] getNet] eq "NULL"} {
       lappend open_scan "[$inst getName]/$pin"
     }
   }
 }
-result scan [expr {$scan && ![llength $plain] && ![llength $open_scan]}] \
-  [format "%d scan flops, %d plain flops%s%s" $scan [llength $plain] \
+
+# Driver of a net, back through buffers and inverters: {port NAME},
+# {pin INSTANCE/PIN} or {open NET}. With gates set it also passes a gate
+# whose other inputs come from scan_enable, as at the top's scan ports.
+proc scan_source {net gates} {
+  for {set step 0} {$step < 100} {incr step} {
+    if {$net eq "NULL"} {
+      return {open {no net}}
+    }
+    set ports {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    set outputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $ports] + [llength $outputs] != 1} {
+      return [list open [$net getName]]
+    }
+    if {[llength $ports]} {
+      return [list port [lindex $ports 0]]
+    }
+
+    set iterm [lindex $outputs 0]
+    set inst [$iterm getInst]
+    set pin [list pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      return $pin
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs $input
+      }
+    }
+    if {$gates && [llength $inputs] > 1} {
+      set inputs [lmap input $inputs {
+        if {[scan_source [$input getNet] 0] eq {port scan_enable}} {
+          continue
+        }
+        set input
+      }]
+    }
+    if {[llength $inputs] != 1} {
+      return $pin
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list open [$net getName]]
+}
+
+# Chain list
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set chain_file $::env(CHECK_CHAINS)
+} else {
+  set chain_file [stage_file scan_chains.txt]
+}
+set faults {}
+set heads {}
+set chains {}
+if {[catch {open $chain_file} handle]} {
+  lappend faults "no chain list ($handle)"
+} else {
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {[regexp {^chain (\S+)$} $line -> name]} {
+      lappend heads $name
+      lappend chains {}
+    } elseif {[llength $chains] && [regexp {^(flop|lockup) (\S+)$} $line -> kind name]} {
+      lset chains end end+1 [list $kind $name]
+    } else {
+      lappend faults "line $number unread: $line"
+    }
+  }
+  close $handle
+}
+if {[llength $chains] != $::env(SCAN_CHAINS)} {
+  lappend faults "[llength $chains] chains listed, SCAN_CHAINS is $::env(SCAN_CHAINS)"
+}
+
+# Each chain from scan_in to scan_out, every element driven by the one
+# listed before it
+set listed [dict create]
+set lockups 0
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set head [lindex $heads $k]
+  set elements [lindex $chains $k]
+  if {![llength $elements]} {
+    lappend faults "chain $k lists nothing"
+    continue
+  }
+  if {[lindex $elements 0] ne [list flop $head]} {
+    lappend faults "chain $k begins at [join [lindex $elements 0] { }], not flop $head"
+  }
+  set previous [list port "scan_in\[$k\]"]
+  if {[$block findBTerm "scan_in\[$k\]"] eq "NULL"} {
+    lappend faults "chain $k: no port scan_in\[$k\]"
+  }
+  foreach element $elements {
+    lassign $element kind name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "chain $k: no $kind $name in the design"
+      set previous [list pin "$name/Q"]
+      continue
+    }
+    if {[dict exists $listed $name]} {
+      lappend faults "chain $k: $name listed twice"
+    }
+    dict set listed $name $k
+    set master [$inst getMaster]
+    if {$kind eq "flop"} {
+      set input SCD
+      set right [is_scan_flop $master]
+    } else {
+      set input D
+      set right [expr {[$master isSequential] && ![is_flop $master]}]
+      incr lockups
+    }
+    if {!$right || [$inst findITerm $input] eq "NULL"} {
+      lappend faults "chain $k: $name is a [$master getName], not a $kind"
+      set previous [list pin "$name/Q"]
+      continue
+    }
+    set source [scan_source [[$inst findITerm $input] getNet] 1]
+    if {$source in [list [list pin "$name/Q"] [list pin "$name/Q_N"]]} {
+      lappend faults "chain $k: $name/$input from its own output"
+    } elseif {$source ne $previous} {
+      lappend faults "chain $k: $name/$input from [join $source { }], listed after [join $previous { }]"
+    }
+    set previous [list pin "$name/Q"]
+  }
+  set output [$block findBTerm "scan_out\[$k\]"]
+  if {$output eq "NULL"} {
+    lappend faults "chain $k: no port scan_out\[$k\]"
+  } elseif {[set source [scan_source [$output getNet] 1]] ne $previous} {
+    lappend faults "chain $k: scan_out\[$k\] from [join $source { }], listed after [join $previous { }]"
+  }
+}
+
+set left_out {}
+foreach inst $scan_flops {
+  if {![dict exists $listed [$inst getName]]} {
+    lappend left_out [$inst getName]
+  }
+}
+if {[llength $left_out]} {
+  lappend faults "[llength $left_out] flops in no chain ([join [lrange $left_out 0 2] {, }])"
+}
+
+set scan [llength $scan_flops]
+set traced [expr {[dict size $listed] - $lockups}]
+result scan [expr {$scan && ![llength $plain] && ![llength $open_scan] && ![llength $faults]}] \
+  [format "%d scan flops, %d plain flops%s%s; %s" $scan [llength $plain] \
     [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] \
-    [expr {[llength $open_scan] ? ", unconnected [lrange $open_scan 0 4]" : ""}]]
+    [expr {[llength $open_scan] ? ", unconnected [lrange $open_scan 0 4]" : ""}] \
+    [expr {[llength $faults] ? "[llength $faults] chain faults in [file tail $chain_file]: [join [lrange $faults 0 4] {; }]" :
+      "[llength $chains] chains of $traced flops and $lockups lockup latches traced from scan_in to scan_out as listed in [file tail $chain_file]"}]]
 
 # -----------------------------------------------------------------------------
 # Supply pins

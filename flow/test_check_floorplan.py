@@ -5,6 +5,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -14,11 +15,20 @@ THREADS = os.environ.get("THREADS", "8")
 
 DATABASES = {
     "alder_lane": "build/alder_lane/place.odb",
-    "alder_cce": "build/alder_cce/pdn.odb",
+    "alder_cce": "build/alder_cce/place.odb",
 }
 
-# Name, level, Tcl run on the loaded block, change to the func SDC, item that
-# must fail
+# Every scan input back on its own flop's output, as before stitching
+NO_CHAIN = ("foreach inst [$block getInsts] {\n"
+            "  set scd [$inst findITerm SCD]\n"
+            "  if {$scd ne \"NULL\"} {\n"
+            "    $scd disconnect\n"
+            "    $scd connect [own_output $inst]\n"
+            "  }\n"
+            "}")
+
+# Name, level, Tcl run on the loaded block with $chains naming the case's
+# copy of the chain list, change to the func SDC, item that must fail
 FAULTS = [
     ("bank_turned_r0", "alder_cce",
      "set bank [lindex [macros sky130_sram_2kbyte_1rw1r_32x512_8] 0]\n"
@@ -49,6 +59,38 @@ FAULTS = [
     ("output_delays_dropped", "alder_lane", "",
      lambda text: "".join(line for line in text.splitlines(True)
                           if not line.startswith("set_output_delay")), "constrained"),
+    ("chain_broken", "alder_lane",
+     "lassign [middle_flops] previous flop next\n"
+     "set scd [$flop findITerm SCD]\n"
+     "$scd disconnect\n"
+     "$scd connect [[$flop findITerm D] getNet]", None, "scan"),
+    ("scan_input_own_output", "alder_lane",
+     "lassign [middle_flops] previous flop next\n"
+     "set scd [$flop findITerm SCD]\n"
+     "$scd disconnect\n"
+     "$scd connect [own_output $flop]", None, "scan"),
+    ("flop_bypassed", "alder_lane",
+     "lassign [middle_flops] previous flop next\n"
+     "set scd [$next findITerm SCD]\n"
+     "$scd disconnect\n"
+     "$scd connect [[$flop findITerm SCD] getNet]", None, "scan"),
+    ("flop_left_out", "alder_lane",
+     "lassign [middle_flops] previous flop next\n"
+     "set scd [$next findITerm SCD]\n"
+     "$scd disconnect\n"
+     "$scd connect [[$flop findITerm SCD] getNet]\n"
+     "write_chains [string map [list \"\\nflop [$flop getName]\\n\" \"\\n\"] [chain_text]]", None, "scan"),
+    ("lane_no_chain", "alder_lane", NO_CHAIN, None, "scan"),
+    ("top_no_chain", "alder_cce", NO_CHAIN, None, "scan"),
+    ("chain_list_differs", "alder_lane",
+     "lassign [middle_flops] previous flop next\n"
+     "set pair \"flop [$flop getName]\\nflop [$next getName]\\n\"\n"
+     "set swapped \"flop [$next getName]\\nflop [$flop getName]\\n\"\n"
+     "write_chains [string map [list $pair $swapped] [chain_text]]", None, "scan"),
+    ("chain_list_missing", "alder_lane", "file delete $chains", None, "scan"),
+    ("chain_list_unparsed", "alder_lane", "write_chains \"[chain_text]chain\\n\"", None, "scan"),
+    ("chain_list_empty", "alder_lane", "write_chains \"# no chain\\n\"", None, "scan"),
+    ("scan_output_removed", "alder_lane", "odb::dbBTerm_destroy [$block findBTerm {scan_out[1]}]", None, "scan"),
 ]
 
 PRELUDE = """
@@ -62,8 +104,49 @@ proc macros {master} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
-"""
 
+# Chain list
+proc chain_text {} {
+  set handle [open $::chains]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_chains {text} {
+  set handle [open $::chains w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Three flops in a row from the middle of chain 0
+proc middle_flops {} {
+  set elements {}
+  set chain -1
+  foreach line [split [chain_text] "\\n"] {
+    if {[regexp {^chain } $line]} {
+      incr chain
+    } elseif {$chain == 0 && [regexp {^(flop|lockup) (\\S+)$} $line -> kind name]} {
+      lappend elements [list $kind $name]
+    }
+  }
+  for {set i [expr {[llength $elements] / 2}]} {$i < [llength $elements] - 1} {incr i} {
+    set window [lrange $elements $i-1 $i+1]
+    if {[lsort -unique [lmap element $window {lindex $element 0}]] eq "flop"} {
+      return [lmap element $window {[ord::get_db_block] findInst [lindex $element 1]}]
+    }
+  }
+  error "no three flops in a row in chain 0"
+}
+
+proc own_output {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    set net [[$inst findITerm Q_N] getNet]
+  }
+  return $net
+}
+"""
 
 def orfs(level, *settings):
     return ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
@@ -71,11 +154,13 @@ def orfs(level, *settings):
             f"WORK_HOME={ROOT}/build/{level}/orfs", f"NUM_CORES={THREADS}", "run", *settings]
 
 
-def run_check(level, database, sdc=None, log="check"):
+def run_check(level, database, sdc=None, chains=None, log="check"):
     settings = [f"RUN_SCRIPT={ROOT}/flow/check_floorplan.tcl", f"RUN_LOG_NAME_STEM={log}",
                 f"CHECK_DB={database}"]
     if sdc:
         settings.append(f"SDC_FILE={sdc}")
+    if chains:
+        settings.append(f"CHECK_CHAINS={chains}")
     result = subprocess.run(orfs(level, *settings), capture_output=True, text=True)
     failed = re.findall(r"^FAIL (\w+):", result.stdout, re.M)
     return result.returncode, failed, result.stdout + result.stderr
@@ -96,11 +181,14 @@ def main():
     for name, level, fault, change, item in FAULTS:
         source = os.path.join(ROOT, DATABASES[level])
         database = os.path.join(WORK, f"{name}.odb")
+        chains = os.path.join(WORK, f"{name}_chains.txt")
+        shutil.copyfile(os.path.join(ROOT, "build", level, "scan_chains.txt"), chains)
         sdc = None
         if fault:
             script = os.path.join(WORK, f"{name}.tcl")
             with open(script, "w") as handle:
-                handle.write(f"read_db {source}\n{PRELUDE}\n{fault}\nwrite_db {database}\n")
+                handle.write(f"read_db {source}\nset chains {chains}\n{PRELUDE}\n{fault}\n"
+                             f"write_db {database}\n")
             made = subprocess.run(orfs(level, f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM=test_{name}"),
                                   capture_output=True, text=True)
             if made.returncode != 0 or not os.path.isfile(database):
@@ -117,7 +205,7 @@ def main():
             with open(sdc, "w") as handle:
                 handle.write(change(text))
 
-        code, failed, output = run_check(level, database, sdc, log=f"test_{name}")
+        code, failed, output = run_check(level, database, sdc, chains, log=f"test_{name}")
         if code != 0 and item in failed:
             print(f"{name}: rejected by item {item}")
         else:

@@ -212,7 +212,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous integration: model and unit checks (the ECO's register file bench included), the sign-off function checks (bench, mutants, coverage) at both levels and the ECO's bench and coverage, the lane's placement with the floorplan check and its fault test, and early sign-off runs of both levels |
+| `make test` | the continuous integration: model and unit checks (the ECO's register file bench included), the sign-off function checks (bench, mutants, coverage) at both levels and the ECO's bench and coverage, the placement of both levels with the floorplan check and its fault test, and early sign-off runs of both levels |
 | `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; the lane takes its timing ECO stage (`LANE_FINAL_SOURCE=route` takes its routed database) and the top its ECO stage for antennas and slew misses (`TOP_FINAL_SOURCE=route` takes the routed one) |
 | `make eco`, `make final-eco` | release 1.3's functional ECO on the top's final database, and the ECO'd top's final database, netlist, parasitics and GDS under `build/alder_cce_eco/` |
 | `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of the lane and of the ECO'd top |
