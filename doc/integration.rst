@@ -250,7 +250,7 @@ Target                      Result
 ``make final-top``          the same stages for the top, on the finished lane's views; the top's ECO stage repairs antennas and slew misses only
 ``make handoff``            GDS, LEF, Liberty, netlist, SPEF and SDC of the lane and of the top, from each level's final database
 ``make signoff``            every level, ``signoff run`` on each, scan shift, bank latency, reset, register file bench, flat timing, insertion
-``make check-floorplan``    the floorplan check on the placed lane and the top's grid
+``make check-floorplan``    the floorplan check on the placed lane and the placed top
 ``make ci-flow``            the check and its test, on views of the placed lane
 =========================== =========================================================
 
@@ -483,8 +483,9 @@ read, carry no gate area.
 5.3 Floorplan check
 -------------------
 
-``flow/check_floorplan.tcl`` reads a level's database with its Liberty and
-func SDC and fails when an item listed below fails.
+``flow/check_floorplan.tcl`` reads a level's placed database with its Liberty,
+func SDC and chain list (``scan_chains.txt``) and fails when an item listed
+below fails or cannot be checked.
 ``flow/test_check_floorplan.py`` writes faulty copies of both levels and
 requires each to fail its item.
 
@@ -495,11 +496,18 @@ utilization     lane: 45 to 55% of the free core, without repair buffers        
 outline         top: a rectangle with an aspect of 1.4 at most                        --
 macros          inside the core, on the manufacturing grid, placed, not overlapping   two banks overlap
 orientation     banks MY, lanes R0                                                    a bank turned R0
-spacing         60 um from a bank to any macro, 40 um between lanes                   --
+spacing         60 um from a bank to any macro, lane channels 40 um, no wider         a lane 1.40 um lower
 keepout         a strip of 20 um at least under a blockage, with no cell in it        blockage removed
 pins            lane: every signal pin on the west edge, top: each group on its edge  a lane pin moved north
 layers          lane met1 to met4, top met1 to met5, in settings and database         --
-scan            no plain flop, every scan enable and scan input connected             --
+scan            no plain flop, every scan enable connected, each chain traced from    a chain broken, a
+                ``scan_in`` to ``scan_out`` through the flops and lockup latches      flop's own output,
+                listed, every scan flop in a chain                                    a flop bypassed or
+                                                                                      left out, no chain,
+                                                                                      a list that differs,
+                                                                                      is missing, unread
+                                                                                      or empty, a port
+                                                                                      removed
 supply          every supply pin on a supply net, and supply pins on the block        a supply pin cut off
 sdc             every name in the SDC matches                                         an unmatched port
 constrained     ``check_setup`` reports nothing                                       output delays dropped
