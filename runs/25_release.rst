@@ -144,8 +144,8 @@ Fault case                      New check
 ``scan_output_removed``         scan: no port scan_out[1]
 =============================== ==============================================
 
-On the placed databases of the continuous integration's run of 89801b5
-both levels pass every item (``runs/signoff_25/floorplan_check.txt``)::
+On the placed databases of the continuous integration's run of 89801b5,
+and on this build's placed lane and top, both levels pass every item (``runs/signoff_25/floorplan_check.txt``)::
 
     PASS spacing: banks 60.0 um from any macro, 3 lane channels 40.00 to 40.00 um, 40.0 planned
     PASS scan: 4842 scan flops, 0 plain flops; 2 chains of 4842 flops and 8 lockup latches traced from scan_in to scan_out as listed in scan_chains.txt
@@ -178,7 +178,7 @@ lane detailed route                             20:37          78 min
 lane ECO stage (stopped, section 5.1)           22:28          111 min
 lane final and views (from the routed database) 22:32          4 min
 top floorplan to global route                   23:00          28 min
-top detailed route, antenna rounds              {{TOP_ROUTE}}
+top detailed route, antenna rounds              not finished   from 23:00
 sign-off of the lane                            22:58          25 min
 =============================================== ============== ===========
 
@@ -238,7 +238,8 @@ Bench, all runs             60 s               37.1 s
 The top's global route has no overflow and reads +0.273 ns of setup at ss
 and +0.100 ns of hold at ff in the flow's estimate. Its detailed route
 reached 0 violations, and the first antenna round added 2,453 diodes and
-left 86 nets over the ratio. {{TOP_STATE}} The top's sign-off, the
+left 86 nets over the ratio. The build stopped in the antenna rounds that
+follow, with the session's time. The top's sign-off, the
 hand-off views, the project's checks of the final netlists (scan shift,
 flat timing, insertion) and the release runs were not reached.
 
@@ -261,5 +262,9 @@ stage; its bank latency, reset and register file checks run on the RTL.
 * The floorplan check does not trace the top's scan wiring to the lanes.
 * Four vectors in the triangle rest on the derived argument of the
   specification, section 6.2, which is not proved.
+* The top's mutant run in the continuous integration passes its bars
+  (control 14 of 20) with survivors 3, 16, 19 and 32 (all) and 94, 95, 98,
+  100, 104 and 108 (control) on release 1.4's RTL. They were not analysed,
+  and the proofs of ``tests/mutants/prove.py`` were not run on this RTL.
 
 

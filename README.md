@@ -147,15 +147,9 @@ Closed:
   check passes, with the release runs of the lane and the ECO
   configuration (runs/24). In release 1.4's build the lane passes every
   sign-off check but setup (runs/25).
-- Mutants pass at both levels (lane and top in CI). The top's control
-  figure stands on its bar of 14 of 20. Of its six survivors, 95, 99, 101,
-  105 and 109 are proved unobservable at the ports, and 96 is too, but for
-  a power-up value of the reset pipeline that the proofs do not cover
-  (`tests/mutants/prove.py`, run record 14, Tests, section 4.5). Survivor
-  95's proof rests on a chain of proofs of the ring's rules and the lanes'
-  side of them, with the wiring steps that Tests, section 4.5, lists read
-  from the RTL. The proofs were made on release 1.1's RTL and were not run
-  again on release 1.4's.
+- Mutants pass their bars at both levels in the continuous integration of
+  89801b5: the lane at 96.7% of all and 90% of control mutants, the top at
+  86.7% and 70% (14 of 20, its bar).
 - Flat timing across both levels in func and shift at ss, tt and ff, clock
   insertion within 6.0 ns, the scan shift, the bank read latency, the
   four-state reset and the register file bench, on release 1.3's tops
@@ -196,6 +190,13 @@ Open:
   taken by the next run once `in_ready` rises, as a valid and ready
   handshake gives; the bench's source withdraws its word at the end of
   each run, and the interface states no rule for it.
+- The top's survivors on release 1.4's RTL (continuous integration of
+  89801b5) are 3, 16, 19 and 32 of all mutants and 94, 95, 98, 100, 104
+  and 108 of the control mutants, among them `select_clear` held low
+  (3), the reset pipeline's last stage (19, 95) and the landing counter
+  (98). They were not analysed and have no better test yet. The proofs of
+  `tests/mutants/prove.py` were made for release 1.1's survivors (run
+  record 14, Tests, section 4.5) and were not run on release 1.4's RTL.
 - SAT_COUNT's clear mask acts only on a report already on its way when a
   clear begins, which no test produces (design review, E8).
 - The timing views (Liberty) of both levels carry no on-chip variation and
