@@ -178,7 +178,8 @@ lane detailed route                             20:37          78 min
 lane ECO stage (stopped, section 5.1)           22:28          111 min
 lane final and views (from the routed database) 22:32          4 min
 top floorplan to global route                   23:00          28 min
-top detailed route, antenna rounds              not finished   from 23:00
+top detailed route, six antenna rounds          00:30          90 min
+top ECO stage (antennas, slew)                  not finished
 sign-off of the lane                            22:58          25 min
 =============================================== ============== ===========
 
@@ -238,8 +239,12 @@ Bench, all runs             60 s               37.1 s
 The top's global route has no overflow and reads +0.273 ns of setup at ss
 and +0.100 ns of hold at ff in the flow's estimate. Its detailed route
 reached 0 violations, and the first antenna round added 2,453 diodes and
-left 86 nets over the ratio. The build stopped in the antenna rounds that
-follow, with the session's time. The top's sign-off, the
+left 86 nets over the ratio. Five more rounds (491, 131, 73, 47 and 1
+diodes) took the last net under, and the route stage's own extraction
+reads +0.531 ns of setup at ss and -0.067 ns of hold at ff (two
+endpoints, 0.134 ns in all) in the flow SDC, whose hold carries 0.22 ns
+of uncertainty at the lane clock pins. The build stopped in the top's ECO
+stage, with the session's time. The top's sign-off, the
 hand-off views, the project's checks of the final netlists (scan shift,
 flat timing, insertion) and the release runs were not reached.
 

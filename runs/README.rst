@@ -96,6 +96,7 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 25a    alder_lane   detailed route  -0.033     -0.117     +0.083 0        0     not kept               25_release
 25b    alder_lane   sign-off        -0.033     -0.117     +0.073 0        0     415,889 (56%)          25_release
 25c    alder_cce    global route    +0.273     0          +0.100 0        n/r   not kept               25_release
+25d    alder_cce    detailed route  +0.531     0          -0.067 0        0     not kept               25_release
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -185,9 +186,10 @@ the lanes and the ECO'd top, with hold read at ff (+0.069 ns at tt). Every
 netlist and parasitics file of runs 24a to 24e is byte-identical to that of
 runs 22e, 22f and 23c to 23d.
 
-Runs 25a to 25c are release 1.4's build, from an empty ``build/``. Run 25a
+Runs 25a to 25d are release 1.4's build, from an empty ``build/``. Run 25a
 is the lane's route stage with the flow's extraction; the lane's ECO stage
 that follows did not converge and was stopped, so run 25b, the lane's
 sign-off, is on the routed database and is SIGNOFF OPEN on setup. Run 25c
-is the flow's estimate; the top's antenna rounds had not finished when the
-build stopped.
+is the flow's estimate, and run 25d the top's route stage with the flow's
+extraction, whose hold at ff carries the 0.22 ns at the lane clock pins;
+the build stopped in the top's ECO stage that follows.

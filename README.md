@@ -25,9 +25,10 @@ because its final database is the routed one (`LANE_FINAL_SOURCE=route`).
 The lane's ECO stage, which repaired that path in releases 1.2 and 1.3,
 stopped making progress in this build: its full reroute stayed at 93,651
 violations from its 5th to its 64th iteration and was stopped. The top was
-routed on those lane views without overflow or routing violations, and its
-antenna rounds were still running when the build stopped, so the top has
-no final database, sign-off or project checks of layout yet. The lane's
+routed on those lane views without overflow or routing violations (+0.531
+ns of setup at ss in the flow's extraction), and the build stopped in its
+ECO stage, so the top has no final database, sign-off or project checks
+of layout yet. The lane's
 row and the top's `levels` row stand in `signoff/pending`.
 
 Release 1.4 fixes, against release 1.3:
