@@ -4,8 +4,8 @@
 
 # Placement and routing repeat exactly only at one thread count, and every
 # stage reruns when the count changes, so each level's count is fixed here.
-# The top runs while the lane's ECO stage runs, which together take 14 of
-# the machine's 15 cores.
+# The lane's sign-off runs beside the top's layout, which together take 14
+# of the machine's 15 cores.
 THREADS     := 6
 TOP_THREADS := 8
 export THREADS
@@ -127,8 +127,13 @@ groute-lane: cts-lane
 route-lane: groute-lane
 	$(call route,alder_lane,detailed,$(LANE_SDC) $(LANE)/groute.odb)
 
+# The lane's ECO stage routes every signal net again in one detailed route
+# (ECO_REROUTE=full, flow/eco.tcl) and runs alone, since the top waits for
+# the lane's final views: it takes 12 threads.
+LANE_ECO_THREADS := 12
 eco-lane: route-lane
-	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef)
+	$(call eco,alder_lane,$(LANE_SDC) $(LANE)/route.odb $(LANE)/route.spef) ECO_REROUTE=full \
+	  NUM_CORES=$(LANE_ECO_THREADS)
 
 # The lane's final database is its ECO stage's. In run record 20 the routed
 # lane missed setup by 0.033 ns on the scheduler's row to the own FIFO, and

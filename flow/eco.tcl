@@ -248,8 +248,36 @@ global_route -end_incremental
 # first pass wrote. Those nets lose their wires and the detailed route runs
 # again, up to six times. After that every signal wire is removed and the
 # global routes are kept, which in run record 15 left setup at -0.248 ns.
+#
+# ECO_REROUTE=full removes every signal wire before the first detailed route
+# and keeps the global routes: in run record 25 the lane's retries refused
+# 21, 4, 2, 1, 1 and 6 nets, the sixth call's count rose from 0 to 93,651
+# violations (shorts and spacing on met1 across the lane) between 20% and
+# 30% of its first iteration, the full reroute in the same session began at
+# that count and stayed near it from its 5th to its 64th iteration. State
+# that the failed calls left in the router is the likely cause; it was not
+# examined further.
+proc remove_signal_wires {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: $removed wires removed"
+}
 set route_log [stage_file eco_route.log]
 set attempts 0
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "full"} {
+  puts "eco: routing every signal net again (ECO_REROUTE=full)"
+  remove_signal_wires
+  tee -file $route_log [list detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1]
+} else {
 while {[catch {tee -file $route_log [list detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1]} message]} {
   incr attempts
   set refused {}
@@ -274,21 +302,11 @@ while {[catch {tee -file $route_log [list detailed_route -output_drc [stage_file
   puts "eco: detailed route $attempts stopped ($message), $cleared of [dict size $refused] refused nets lose their wires"
   if {$cleared == 0 || $attempts >= 6} {
     puts "eco: routing every signal net again"
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "eco: $removed wires removed"
+    remove_signal_wires
     detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
     break
   }
+}
 }
 set diode sky130_fd_sc_hd__diode_2
 antenna_rounds eco $diode [antenna_round_count] [stage_file eco_drc.rpt]
