@@ -677,6 +677,166 @@ OBSERVABLE["input_quiet_unruled"] = dict(
 )
 
 
+# Survivor 3: select_clear never rises. The formatter's selection is already
+# clear whenever select_clear comes, since START, ABORT and reset clear it
+# and no selection starts before the dump. A register of gold is F(x), and
+# the rule's start flag is W(x).
+def W(name):
+    return f"G(u_watch.{name})"
+
+
+SELECTION_CLEAR = [
+    f"{W('started')} || ({F('selecting')} == 1'b0 && {F('compare_valid')} == 1'b0 && {F('selected')} == 16'd0"
+    f" && !{F('best_valid')} && !{F('leading_ready')} && {F('scan_column')} == 4'd0)",
+]
+
+SELECT_CLEAR = {
+    "place": "rtl/alder_cce_formatter.sv:178",
+    "file": "rtl/alder_cce_formatter.sv",
+    "before": "if (!reset_n || clear || select_clear) begin",
+    "after": "if (!reset_n || clear) begin",
+}
+
+PROOFS["select_clear"] = dict(
+    SELECT_CLEAR,
+    change="select_clear stuck at 0 at the formatter (survivor 3's change at the sequencer's output)",
+    top="formatter_select",
+    files=["rtl/alder_cce_formatter.sv"],
+    cut=[],
+    depth=2,
+    when="G(legal)",
+    exempt=[],
+    invariant=SELECTION_CLEAR,
+)
+PROOFS["select_clear_rule"] = {
+    "place": "rtl/alder_cce_sequencer.sv",
+    "change": "none: the sequencer sends select_clear only while no selection has started since unit_clear or reset",
+    "top": "sequencer_select",
+    "files": SEQUENCER,
+    "property": True,
+}
+
+OBSERVABLE["select_clear_unruled"] = dict(
+    PROOFS["select_clear"],
+    parameters={"RULE": 0},
+    change="survivor 3's change, with the rule of select_clear dropped",
+)
+OBSERVABLE["select_clear_rule_leading"] = dict(
+    PROOFS["select_clear_rule"],
+    place="rtl/alder_cce_sequencer.sv:618",
+    change="the sequencer sends select_clear with every select_leading",
+    file="rtl/alder_cce_sequencer.sv",
+    before="              select_leading <= 1'b1;",
+    after="              select_leading <= 1'b1;\n              select_clear <= 1'b1;",
+)
+
+
+# Lane survivor 107: qr_scale high in every QR step. The factor registers
+# then take the scaled operands from step 1, but the operands and the
+# reciprocal's shift hold from step 7 to the end of the rotation, so from
+# step 8 both copies hold the same factors, and no product of the steps
+# before is used.
+PROOFS["qr_scale"] = {
+    "place": "rtl/alder_diag.sv:164",
+    "change": "'step_next == 5'd7' stuck at 1 in qr_scale",
+    "file": "rtl/alder_diag.sv",
+    "before": "qr_scale <= next_qr && (step_next == 5'd7);",
+    "after": "qr_scale <= next_qr;",
+    "top": "diag_unit",
+    "files": DIAG_CUT,
+    "cut": ["alder_diag_mult"],
+    "depth": 3,
+    "when": "G(legal_before)",
+    "exempt": [r"u_diag\.factor_a_q", r"u_diag\.qr_scale", r"box[0-2]_same"],
+    "invariant": DIAG_SEQUENCE + [
+        f"{D('recip_prepare')} == {at(2, 1)}",
+        f"{D('recip_finish')} == {at(2, 6)}",
+        f"{DM('qr_scale')} == ({OP} == 2'd1)",
+        f"{D('factor_a_q')} == {DM('factor_a_q')} || {OP} == 2'd0 || {OP} == 2'd2 || {between(1, 1, 7)} || {between(3, 1, 2)}",
+    ] + [
+        f"box{j}_same || {OP} == 2'd0 || {between(2, 2, 6)} || {between(1, 2, 8)} || {between(3, 2, 3)}" for j in range(3)
+    ] + [
+        f"box{j}_same || (!{D('norm_en_a_q')} && !{D('norm_en_b_q')})" for j in range(3)
+    ],
+}
+OBSERVABLE["qr_scale_busy"] = dict(
+    PROOFS["qr_scale"],
+    change="qr_scale high in every step of every operation",
+    after="qr_scale <= (op_next != OP_IDLE);",
+)
+
+
+# Survivor 16: the root's power-of-two flag stays 0 after a load whose head
+# digit is 1 or 2. The reciprocal of a power of two v then comes from the
+# digits, and every digit is 3 because the remainder stays v, so the
+# quotient reaches 0xFFFF and inv reads 0x1FFFF as the flag would give.
+# A register of gold is S(x) or V(x), of gate SM(x) or VM(x), and the
+# unit's read counter is U(x).
+def S(name):
+    return f"G(u_sqrt.{name})"
+
+
+def SM(name):
+    return f"M(u_sqrt.{name})"
+
+
+def V(name):
+    return f"G(u_recip.{name})"
+
+
+def VM(name):
+    return f"M(u_recip.{name})"
+
+
+def U(name):
+    return f"G({name})"
+
+
+def power_of_two(value):
+    return f"({value} != 17'd0 && ({value} & ({value} - 17'd1)) == 17'd0)"
+
+
+ROOT_POW2 = [
+    # the root's digit count
+    f"!{S('active_q')} || ({S('count_q')} >= 3'd1 && {S('count_q')} <= 3'd4 && {S('last_q')} == ({S('count_q')} == 3'd1))",
+    f"{S('active_q')} || !{S('last_q')}",
+    # gold's flag on a power of two with its gap and multiples, small enough
+    # for the digits still to come
+    f"{SM('pow2_q')} == {S('pow2_q')} || (!{SM('pow2_q')} && {power_of_two(S('root_q'))}"
+    f" && {S('gap_q')} == {S('root_q')} && {S('triple_q')} == 19'(3 * {S('root_q')}) && !{S('empty_q')}"
+    f" && (!{S('active_q')} || {S('last_q')} || {S('triple_next_q')} == 18'(3 * {S('root_q')} + 1))"
+    f" && (!{S('active_q')} || ({S('root_q')} >> (5'd2 + 5'd4 * (5'd4 - 5'({S('count_q')})))) == 17'd0))",
+    # the reciprocal's digit count after a start from the root
+    f"{U('since')} == 3'd0 || ({V('active_q')} == ({U('since')} != 3'd4)"
+    f" && ({U('since')} == 3'd4 || {V('count_q')} == 3'd4 - {U('since')}))",
+    f"!{U('value_seen')} || ({U('since')} == 3'd0 && {VM('pow2_q')} == {V('pow2_q')})",
+    # gold's flag on a power of two, whose remainder stays the divisor while
+    # every digit is 3
+    f"{VM('pow2_q')} == {V('pow2_q')} || (!{VM('pow2_q')} && {power_of_two(V('divisor_q'))}"
+    f" && {V('triple_q')} == 19'(3 * {V('divisor_q')}) && ({U('since')} == 3'd0 || ({V('rem_q')} == {V('divisor_q')}"
+    f" && ({V('quotient_q')} | 16'(17'h0FFFF << (5'd4 * 5'({U('since')})))) == 16'hFFFF)))",
+]
+
+PROOFS["root_pow2"] = {
+    "place": "rtl/alder_sqrt.sv:246",
+    "change": "'(head_root == 2'd1) || (head_root == 2'd2)' stuck at 0 in pow2_q",
+    "file": "rtl/alder_sqrt.sv",
+    "before": "pow2_q <= (head_root == 2'd1) || (head_root == 2'd2);",
+    "after": "pow2_q <= 1'b0;",
+    "top": "root_recip",
+    "files": ["rtl/alder_sqrt.sv", "rtl/alder_recip.sv"],
+    "cut": [],
+    "depth": 2,
+    "exempt": [r"u_sqrt\.pow2_q", r"u_recip\.pow2_q"],
+    "invariant": ROOT_POW2,
+}
+OBSERVABLE["root_pow2_ungated"] = dict(
+    PROOFS["root_pow2"],
+    parameters={"GATED": 0},
+    change="survivor 16's change, with the reciprocal compared in every cycle",
+)
+
+
 def fail_setup(message):
     print(f"prove: {message}", file=sys.stderr)
     sys.exit(2)

@@ -1020,3 +1020,336 @@ module leading_rules (
   assign bad = (run_leading > 5'd16) || (run_leading != leading_before && !idle_before && reset_n_before);
 
 endmodule
+
+// The rule of select_clear. Since the last cycle with reset_n low or clear
+// high, no selection has started, and none starts in the cycle of the
+// select_clear itself. RULE at 0 drops it, to see the proof fail.
+module select_watch #(
+  parameter bit RULE = 1'b1
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic clear,
+  input  logic select_clear,
+  input  logic select_leading,
+  output logic legal
+);
+
+  logic started = 1'b0;
+  logic legal_before = 1'b1;
+
+  assign legal = legal_before && (!RULE || !select_clear || !reset_n || clear || (!started && !select_leading));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      started <= 1'b0;
+    end else if (select_leading) begin
+      started <= 1'b1;
+    end
+    legal_before <= legal;
+  end
+
+endmodule
+
+// Formatter under the rule of select_clear. Once an input breaks it, every
+// output reads 0 from that cycle on, and legal falls.
+module formatter_select #(
+  parameter bit RULE = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reset_n,
+  input  logic        ports_open,
+  input  logic        clear,
+  input  logic        flush,
+  input  logic        result_valid,
+  input  logic [31:0] result_data,
+  input  logic [2:0]  result_kind,
+  input  logic [3:0]  result_row,
+  input  logic        count_clear,
+  input  logic        norm_clear,
+  input  logic        send_norms,
+  input  logic        select_clear,
+  input  logic        select_leading,
+  input  logic        send_end,
+  input  logic        end_aborted,
+  input  logic [4:0]  error_flags,
+  input  logic        out_ready,
+  output logic [63:0] outputs,
+  output logic        legal
+);
+
+  logic        result_ready;
+  logic [4:0]  words_received;
+  logic [5:0]  norms_received;
+  logic        norms_sent;
+  logic        leading_ready;
+  logic [3:0]  leading_column;
+  logic        end_accepted;
+  logic        east_idle;
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic [2:0]  out_type;
+
+  alder_cce_formatter u_formatter (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reset_n        (reset_n),
+    .ports_open     (ports_open),
+    .clear          (clear),
+    .flush          (flush),
+    .result_valid   (result_valid),
+    .result_data    (result_data),
+    .result_kind    (result_kind),
+    .result_row     (result_row),
+    .result_ready   (result_ready),
+    .count_clear    (count_clear),
+    .words_received (words_received),
+    .norm_clear     (norm_clear),
+    .norms_received (norms_received),
+    .send_norms     (send_norms),
+    .norms_sent     (norms_sent),
+    .select_clear   (select_clear),
+    .select_leading (select_leading),
+    .leading_ready  (leading_ready),
+    .leading_column (leading_column),
+    .send_end       (send_end),
+    .end_aborted    (end_aborted),
+    .error_flags    (error_flags),
+    .end_accepted   (end_accepted),
+    .east_idle      (east_idle),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_type       (out_type)
+  );
+
+  select_watch #(
+    .RULE (RULE)
+  ) u_watch (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .clear          (clear),
+    .select_clear   (select_clear),
+    .select_leading (select_leading),
+    .legal          (legal)
+  );
+
+  assign outputs = legal ? 64'({result_ready, words_received, norms_received, norms_sent, leading_ready,
+                                leading_column, end_accepted, east_idle, out_valid, out_data, out_type})
+                         : 64'd0;
+
+endmodule
+
+// The sequencer keeps the rule of select_clear, with unit_clear as the
+// formatter's clear.
+module sequencer_select (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       start_run,
+  input  logic       abort_run,
+  input  logic [3:0] run_sweeps,
+  input  logic [4:0] run_leading,
+  input  logic [3:0] sts_done,
+  input  logic [3:0] sts_skip,
+  input  logic [3:0] sts_saturated,
+  input  logic [3:0] sts_zero_diagonal,
+  input  logic       banks_active,
+  input  logic       calibration_held,
+  input  logic       triangle_empty,
+  input  logic       calibration_full,
+  input  logic [4:0] words_received,
+  input  logic [5:0] norms_received,
+  input  logic       norms_sent,
+  input  logic       leading_ready,
+  input  logic [3:0] leading_column,
+  input  logic       end_accepted,
+  input  logic       east_idle,
+  output logic       bad
+);
+
+  logic            unit_clear;
+  logic            select_clear;
+  logic            select_leading;
+  logic [2:0]      phase;
+  logic            lanes_active;
+  logic            done_set;
+  logic            sweep_finished;
+  logic [2:0]      skipped_pairs;
+  logic [3:0]      cmd_valid;
+  logic [3:0][3:0] cmd_op;
+  logic [3:0][3:0] cmd_arg;
+  logic [3:0]      cmd_clear;
+  logic            saturation_set;
+  logic [3:0]      saturation_lanes;
+  logic            zero_diagonal_set;
+  logic [7:0][1:0] bank_lane;
+  logic [7:0][1:0] bank_mode;
+  logic [3:0][2:0] port_a_bank;
+  logic [3:0][2:0] port_b_bank;
+  logic [7:0][1:0] load_read;
+  logic [7:0][1:0] load_write;
+  logic            load_high;
+  logic            accept_words;
+  logic            admit_noise;
+  logic            admit_calibration;
+  logic            drop_noise;
+  logic            flush;
+  logic            count_clear;
+  logic            norm_clear;
+  logic            send_norms;
+  logic            send_end;
+  logic            end_aborted;
+
+  alder_cce_sequencer u_sequencer (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .start_run         (start_run),
+    .abort_run         (abort_run),
+    .run_sweeps        (run_sweeps),
+    .run_leading       (run_leading),
+    .phase             (phase),
+    .lanes_active      (lanes_active),
+    .unit_clear        (unit_clear),
+    .done_set          (done_set),
+    .sweep_finished    (sweep_finished),
+    .skipped_pairs     (skipped_pairs),
+    .cmd_valid         (cmd_valid),
+    .cmd_op            (cmd_op),
+    .cmd_arg           (cmd_arg),
+    .cmd_clear         (cmd_clear),
+    .sts_done          (sts_done),
+    .sts_skip          (sts_skip),
+    .sts_saturated     (sts_saturated),
+    .sts_zero_diagonal (sts_zero_diagonal),
+    .saturation_set    (saturation_set),
+    .saturation_lanes  (saturation_lanes),
+    .zero_diagonal_set (zero_diagonal_set),
+    .bank_lane         (bank_lane),
+    .bank_mode         (bank_mode),
+    .port_a_bank       (port_a_bank),
+    .port_b_bank       (port_b_bank),
+    .load_read         (load_read),
+    .load_write        (load_write),
+    .load_high         (load_high),
+    .banks_active      (banks_active),
+    .accept_words      (accept_words),
+    .admit_noise       (admit_noise),
+    .admit_calibration (admit_calibration),
+    .drop_noise        (drop_noise),
+    .calibration_held  (calibration_held),
+    .triangle_empty    (triangle_empty),
+    .calibration_full  (calibration_full),
+    .flush             (flush),
+    .count_clear       (count_clear),
+    .words_received    (words_received),
+    .norm_clear        (norm_clear),
+    .norms_received    (norms_received),
+    .send_norms        (send_norms),
+    .norms_sent        (norms_sent),
+    .select_clear      (select_clear),
+    .select_leading    (select_leading),
+    .leading_ready     (leading_ready),
+    .leading_column    (leading_column),
+    .send_end          (send_end),
+    .end_aborted       (end_aborted),
+    .end_accepted      (end_accepted),
+    .east_idle         (east_idle)
+  );
+
+  logic legal;
+
+  select_watch u_watch (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .clear          (unit_clear),
+    .select_clear   (select_clear),
+    .select_leading (select_leading),
+    .legal          (legal)
+  );
+
+  assign bad = !legal;
+
+endmodule
+
+// Square root and reciprocal, wired as in the diagonal cell. The reciprocal
+// is compared only where the cell reads it: four cycles after a start from
+// the root with no clear or other start since (mult_inv), and after a start
+// from a register value until the next start from the root (recip_finish).
+// GATED at 0 compares it in every cycle, to see the proof fail.
+module root_recip #(
+  parameter bit GATED = 1'b1
+) (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        load,
+  input  logic [33:0] operand,
+  input  logic        start_root,
+  input  logic        start_value,
+  input  logic [16:0] value,
+  output logic [95:0] outputs
+);
+
+  logic [16:0] root;
+  logic [18:0] root_x3;
+  logic [16:0] root_gap;
+  logic [4:0]  root_bits;
+  logic        root_pow2;
+  logic [16:0] divisor;
+  logic [16:0] inv;
+  logic [4:0]  shift;
+  logic        zero;
+
+  alder_sqrt u_sqrt (
+    .clk       (clk),
+    .clear     (clear),
+    .load      (load),
+    .operand   (operand),
+    .root      (root),
+    .root_x3   (root_x3),
+    .root_gap  (root_gap),
+    .root_bits (root_bits),
+    .root_pow2 (root_pow2)
+  );
+
+  alder_recip u_recip (
+    .clk         (clk),
+    .clear       (clear),
+    .start_root  (start_root),
+    .root        (root),
+    .root_x3     (root_x3),
+    .root_gap    (root_gap),
+    .root_bits   (root_bits),
+    .root_pow2   (root_pow2),
+    .start_value (start_value),
+    .value       (value),
+    .divisor     (divisor),
+    .inv         (inv),
+    .shift       (shift),
+    .zero        (zero)
+  );
+
+  // cycles since a start from the root
+  logic [2:0] since = '0;
+  logic       value_seen = 1'b0;
+  logic       read_inv;
+
+  always_ff @(posedge clk) begin
+    if (clear || start_value) begin
+      since <= '0;
+    end else if (start_root) begin
+      since <= 3'd1;
+    end else if (since != 3'd0 && since != 3'd4) begin
+      since <= since + 3'd1;
+    end
+    if (start_root) begin
+      value_seen <= 1'b0;
+    end else if (start_value) begin
+      value_seen <= 1'b1;
+    end
+  end
+
+  assign read_inv = !GATED || since == 3'd4 || value_seen;
+  assign outputs = 96'({root, root_x3, root_gap, root_bits, divisor, shift, zero, read_inv ? inv : 17'd0});
+
+endmodule
