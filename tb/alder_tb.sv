@@ -600,7 +600,7 @@ module alder_tb;
 
   task automatic drive_east();
     case (east_mode)
-      FULL_RATE: ready_level = 1'b1;
+      FULL_RATE: ready_level = east_index < east_hold_at;
       HELD_LOW: ready_level = 1'b0;
       default: begin
         if (east_index >= east_hold_at) begin
@@ -1102,6 +1102,22 @@ module alder_tb;
     end
   endtask
 
+  // out_ready falls once the given word stands and stays low for the given
+  // cycles, after full rate before it.
+  task automatic hold_east_from(int index, int cycles);
+    longint limit;
+    limit = cycle + run_budget();
+    set_east_mode(FULL_RATE);
+    east_hold_at = index;
+    while (east_index < index) begin
+      if (cycle > limit) fail($sformatf("time-out: %0d result words", east_index));
+      tick();
+    end
+    wait_cycles(cycles);
+    if (east_index != index) fail($sformatf("result word %0d accepted while out_ready was held low", index));
+    set_east_mode(FULL_RATE);
+  endtask
+
   // ==========================================================================
   // Noise rate
   // ==========================================================================
@@ -1212,6 +1228,8 @@ module alder_tb;
   // ==========================================================================
   // The second run's configuration is written during the first run's NOISE,
   // so the first run must keep what START sampled.
+  localparam int VECTOR_HOLD = 150;
+
   task automatic test_two_runs();
     full_run_begin("short_a", FULL_RATE);
     read_other_config("short_b");
@@ -1223,6 +1241,13 @@ module alder_tb;
     expect_config(other_config, "configuration after the run");
     load_case("short_b");
     begin_run(FULL_RATE);
+
+    // The last nine norm words fill the east queue and output register, so
+    // lane 3 reads the first vector with no credit left after two words. Its
+    // own FIFO must hold the reads back to four.
+    wait_phase(PHASE_OUTPUT);
+    step = "short_b: east port held at the vectors";
+    hold_east_from(FACTOR_WORDS + NORM_WORDS - 9, VECTOR_HOLD);
     wait_stream(POLL_STATUS);
     end_run();
     full_run("converged", FULL_RATE, POLL_STATUS);
