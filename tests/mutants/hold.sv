@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// hold.sv : units for the proofs of survivor 95
+// hold.sv : units for the proofs of survivor 94
 // ----------------------------------------------------------------------------
 
 // Row scheduler under the lane's rule that no noise or calibration word

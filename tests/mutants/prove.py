@@ -159,7 +159,7 @@ SELECTION = [
 # Each mutant names the text it replaces, which must occur exactly once.
 PROOFS = {
     "quiet_count": {
-        "place": "rtl/alder_cce_sequencer.sv:260",
+        "place": "rtl/alder_cce_sequencer.sv:267",
         "change": "bit 2 of 'quiet_count + 3'd1' stuck at 1",
         "file": "rtl/alder_cce_sequencer.sv",
         "before": "quiet_count <= quiet_count + 3'd1;",
@@ -248,7 +248,7 @@ OPEN = {}
 # Mutants that change the ports; each proof must end in a counterexample.
 OBSERVABLE = {
     "quiet_count_bit1": {
-        "place": "rtl/alder_cce_sequencer.sv:260",
+        "place": "rtl/alder_cce_sequencer.sv:267",
         "change": "bit 1 of 'quiet_count + 3'd1' stuck at 1 (lands after 2 quiet cycles)",
         "file": "rtl/alder_cce_sequencer.sv",
         "before": "quiet_count <= quiet_count + 3'd1;",
@@ -281,7 +281,7 @@ OBSERVABLE["form_scale_n_busy"] = dict(PROOFS["form_scale_n"], **BUSY_EARLY)
 OBSERVABLE["recip_reads_unheld"] = dict(
     PROOFS["recip_reads"],
     place="rtl/alder_lane_scheduler.sv:122",
-    change="the scheduler ignores hold (survivor 95's change)",
+    change="the scheduler ignores hold (survivor 94's change)",
     file="rtl/alder_lane_scheduler.sv",
     before="assign start_ready = state == Idle && !hold && packet_valid && packet_first;",
     after="assign start_ready = state == Idle && packet_valid && packet_first;",
@@ -304,7 +304,7 @@ OBSERVABLE["compare_valid_count"] = dict(
 )
 OBSERVABLE["leading_rules_uncapped"] = dict(
     PROOFS["leading_rules"],
-    place="rtl/alder_cce_regfile.sv:182",
+    place="rtl/alder_cce_regfile.sv:188",
     change="run_leading takes LEADING without the cap at 16",
     file="rtl/alder_cce_regfile.sv",
     before="run_leading <= (leading > 5'd16) ? 5'd16 : leading;",
@@ -312,7 +312,7 @@ OBSERVABLE["leading_rules_uncapped"] = dict(
 )
 
 
-# Survivor 95. The scheduler is compared under the rule that no packet
+# Survivor 94. The scheduler is compared under the rule that no packet
 # waits while hold is high, and the lane keeps that rule under the ring's
 # rules at its ports (hold_watch in tests/mutants/hold.sv).
 SCHEDULER_HOLD = ["rtl/alder_lane_scheduler.sv", "tests/mutants/hold.sv"]
@@ -340,7 +340,7 @@ PROOFS["hold_packets"] = {
 OBSERVABLE["start_ready_unruled"] = dict(
     PROOFS["start_ready"],
     parameters={"RULE": 0},
-    change="survivor 95's change, with the rule of start_ready dropped",
+    change="survivor 94's change, with the rule of start_ready dropped",
 )
 OBSERVABLE["start_ready_scale"] = dict(
     PROOFS["start_ready"],
@@ -359,7 +359,7 @@ OBSERVABLE["hold_packets_factor"] = dict(
 )
 
 
-# Survivor 96: the lanes' reset tail (tests/mutants/tail.sv). The reset
+# Survivor 95: the lanes' reset tail (tests/mutants/tail.sv). The reset
 # pipeline is compared outside the one cycle in which the two enables may
 # differ, the lane is shown to reach a state that the missing edge leaves
 # unchanged, and the top to keep the quiet window rule that the lane needs.
@@ -450,14 +450,14 @@ PROOFS["tail_inputs"] = {
 # Both rules must hold in the mutant's top as well.
 PROOFS["tail_quiet_mutant"] = dict(
     PROOFS["tail_quiet"],
-    change="survivor 96's change: the mutant's lane keeps the rule of tail_inputs",
+    change="survivor 95's change: the mutant's lane keeps the rule of tail_inputs",
     file=RESET_HOLD["file"],
     before=RESET_HOLD["before"],
     after=RESET_HOLD["after"],
 )
 PROOFS["tail_inputs_mutant"] = dict(
     PROOFS["tail_inputs"],
-    change="survivor 96's change: the mutant's top keeps the quiet window rule",
+    change="survivor 95's change: the mutant's top keeps the quiet window rule",
     file=RESET_HOLD["file"],
     before=RESET_HOLD["before"],
     after=RESET_HOLD["after"],
@@ -495,7 +495,7 @@ OBSERVABLE["tail_quiet_free"] = dict(
 )
 OBSERVABLE["tail_inputs_late"] = dict(
     PROOFS["tail_inputs"],
-    place="rtl/alder_cce_sequencer.sv:205",
+    place="rtl/alder_cce_sequencer.sv:206",
     change="lanes_active rises a cycle after START",
     file="rtl/alder_cce_sequencer.sv",
     before="assign lanes_active = (state != S_IDLE) | start_run;",
@@ -617,7 +617,7 @@ OBSERVABLE["ring_link_wrap_unkept"] = dict(
 )
 OBSERVABLE["input_quiet_drain"] = dict(
     PROOFS["input_quiet"],
-    place="rtl/alder_cce_sequencer.sv:400",
+    place="rtl/alder_cce_sequencer.sv:405",
     change="the sequencer sends FREEZE without waiting for the triangle to drain",
     file="rtl/alder_cce_sequencer.sv",
     before="if (triangle_empty) begin",
@@ -830,10 +830,10 @@ PROOFS["root_pow2"] = {
     "exempt": [r"u_sqrt\.pow2_q", r"u_recip\.pow2_q"],
     "invariant": ROOT_POW2,
 }
-OBSERVABLE["root_pow2_ungated"] = dict(
+OBSERVABLE["root_pow2_early"] = dict(
     PROOFS["root_pow2"],
-    parameters={"GATED": 0},
-    change="survivor 16's change, with the reciprocal compared in every cycle",
+    parameters={"READ_AT": 2},
+    change="survivor 16's change, with inv read two cycles after a start from the root",
 )
 
 

@@ -1276,9 +1276,10 @@ endmodule
 // is compared only where the cell reads it: four cycles after a start from
 // the root with no clear or other start since (mult_inv), and after a start
 // from a register value until the next start from the root (recip_finish).
-// GATED at 0 compares it in every cycle, to see the proof fail.
+// READ_AT at 2 reads it before the quotient is complete, to see the proof
+// fail.
 module root_recip #(
-  parameter bit GATED = 1'b1
+  parameter int READ_AT = 4
 ) (
   input  logic        clk,
   input  logic        clear,
@@ -1349,7 +1350,7 @@ module root_recip #(
     end
   end
 
-  assign read_inv = !GATED || since == 3'd4 || value_seen;
+  assign read_inv = since == 3'(READ_AT) || value_seen;
   assign outputs = 96'({root, root_x3, root_gap, root_bits, divisor, shift, zero, read_inv ? inv : 17'd0});
 
 endmodule
