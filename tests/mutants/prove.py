@@ -837,6 +837,27 @@ OBSERVABLE["root_pow2_early"] = dict(
 )
 
 
+# Survivor 32, drawn in lane 0: no own place is reserved for a VREAD read.
+# Only lane 3 reads vectors, and a lane's decoder sets vread only from its
+# own cmd_op, so lanes 0 to 2 never stream a VREAD. The same change in lane
+# 3 fails the bench (test=two_runs).
+PROOFS["vread_lanes"] = {
+    "place": "rtl/alder_cce_sequencer.sv",
+    "change": "none: the op of lanes 0 to 2 is never VREAD (survivor 32 in lane 0)",
+    "top": "sequencer_vread",
+    "files": SEQUENCER,
+    "property": True,
+}
+OBSERVABLE["vread_lanes_lane0"] = dict(
+    PROOFS["vread_lanes"],
+    place="rtl/alder_cce_sequencer.sv:643",
+    change="the sequencer sends VREAD's op to lane 0 as well",
+    file="rtl/alder_cce_sequencer.sv",
+    before="            cmd_op[3] <= OP_VREAD;",
+    after="            cmd_op[3] <= OP_VREAD;\n            cmd_op[0] <= OP_VREAD;",
+)
+
+
 def fail_setup(message):
     print(f"prove: {message}", file=sys.stderr)
     sys.exit(2)

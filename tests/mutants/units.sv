@@ -1354,3 +1354,123 @@ module root_recip #(
   assign outputs = 96'({root, root_x3, root_gap, root_bits, divisor, shift, zero, read_inv ? inv : 17'd0});
 
 endmodule
+
+// The sequencer sends VREAD to lane 3 alone: the op of lanes 0 to 2 never
+// reads 7 in any cycle.
+module sequencer_vread (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       start_run,
+  input  logic       abort_run,
+  input  logic [3:0] run_sweeps,
+  input  logic [4:0] run_leading,
+  input  logic [3:0] sts_done,
+  input  logic [3:0] sts_skip,
+  input  logic [3:0] sts_saturated,
+  input  logic [3:0] sts_zero_diagonal,
+  input  logic       banks_active,
+  input  logic       calibration_held,
+  input  logic       triangle_empty,
+  input  logic       calibration_full,
+  input  logic [4:0] words_received,
+  input  logic [5:0] norms_received,
+  input  logic       norms_sent,
+  input  logic       leading_ready,
+  input  logic [3:0] leading_column,
+  input  logic       end_accepted,
+  input  logic       east_idle,
+  output logic       bad
+);
+
+  logic            unit_clear;
+  logic            select_clear;
+  logic            select_leading;
+  logic [2:0]      phase;
+  logic            lanes_active;
+  logic            done_set;
+  logic            sweep_finished;
+  logic [2:0]      skipped_pairs;
+  logic [3:0]      cmd_valid;
+  logic [3:0][3:0] cmd_op;
+  logic [3:0][3:0] cmd_arg;
+  logic [3:0]      cmd_clear;
+  logic            saturation_set;
+  logic [3:0]      saturation_lanes;
+  logic            zero_diagonal_set;
+  logic [7:0][1:0] bank_lane;
+  logic [7:0][1:0] bank_mode;
+  logic [3:0][2:0] port_a_bank;
+  logic [3:0][2:0] port_b_bank;
+  logic [7:0][1:0] load_read;
+  logic [7:0][1:0] load_write;
+  logic            load_high;
+  logic            accept_words;
+  logic            admit_noise;
+  logic            admit_calibration;
+  logic            drop_noise;
+  logic            flush;
+  logic            count_clear;
+  logic            norm_clear;
+  logic            send_norms;
+  logic            send_end;
+  logic            end_aborted;
+
+  alder_cce_sequencer u_sequencer (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .start_run         (start_run),
+    .abort_run         (abort_run),
+    .run_sweeps        (run_sweeps),
+    .run_leading       (run_leading),
+    .phase             (phase),
+    .lanes_active      (lanes_active),
+    .unit_clear        (unit_clear),
+    .done_set          (done_set),
+    .sweep_finished    (sweep_finished),
+    .skipped_pairs     (skipped_pairs),
+    .cmd_valid         (cmd_valid),
+    .cmd_op            (cmd_op),
+    .cmd_arg           (cmd_arg),
+    .cmd_clear         (cmd_clear),
+    .sts_done          (sts_done),
+    .sts_skip          (sts_skip),
+    .sts_saturated     (sts_saturated),
+    .sts_zero_diagonal (sts_zero_diagonal),
+    .saturation_set    (saturation_set),
+    .saturation_lanes  (saturation_lanes),
+    .zero_diagonal_set (zero_diagonal_set),
+    .bank_lane         (bank_lane),
+    .bank_mode         (bank_mode),
+    .port_a_bank       (port_a_bank),
+    .port_b_bank       (port_b_bank),
+    .load_read         (load_read),
+    .load_write        (load_write),
+    .load_high         (load_high),
+    .banks_active      (banks_active),
+    .accept_words      (accept_words),
+    .admit_noise       (admit_noise),
+    .admit_calibration (admit_calibration),
+    .drop_noise        (drop_noise),
+    .calibration_held  (calibration_held),
+    .triangle_empty    (triangle_empty),
+    .calibration_full  (calibration_full),
+    .flush             (flush),
+    .count_clear       (count_clear),
+    .words_received    (words_received),
+    .norm_clear        (norm_clear),
+    .norms_received    (norms_received),
+    .send_norms        (send_norms),
+    .norms_sent        (norms_sent),
+    .select_clear      (select_clear),
+    .select_leading    (select_leading),
+    .leading_ready     (leading_ready),
+    .leading_column    (leading_column),
+    .send_end          (send_end),
+    .end_aborted       (end_aborted),
+    .end_accepted      (end_accepted),
+    .east_idle         (east_idle)
+  );
+
+  assign bad = (cmd_op[0] == 4'd7) || (cmd_op[1] == 4'd7) || (cmd_op[2] == 4'd7);
+
+endmodule
