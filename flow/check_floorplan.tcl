@@ -8,6 +8,8 @@
 #
 # CHECK_DB is a placed database. The chain list is the one that placement
 # wrote, build/LEVEL/scan_chains.txt, unless CHECK_CHAINS names another.
+# The top's wiring from its scan ports to the lanes is compared with the
+# level's RTL (VERILOG_FILES).
 # Prints one PASS or FAIL line an item and exits with 1 if any item fails.
 # make test-check-floorplan passes the clean databases, then writes faulty
 # copies under build/flow/check_test and requires each to fail its item
@@ -33,6 +35,7 @@ set plans {
     sram_spacing 60.0
     lane_channel 40.0
     west_keepout 20.0
+    scan_lanes   alder_lane
   }
 }
 set plan [dict get $plans $::env(DESIGN_NAME)]
@@ -514,6 +517,142 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Lane chains through the top's scan ports
+# -----------------------------------------------------------------------------
+# The lane pin that each scan port should reach is read from the level's
+# RTL (the lane instances' scan slices and their gated assigns), not from
+# the database under check.
+set lane_faults {}
+set lane_wires {}
+set lane_names {}
+set lane_traced 0
+if {[dict exists $plan scan_lanes]} {
+  set lane_master [dict get $plan scan_lanes]
+
+  # Top module's text
+  set rtl_file ""
+  set body ""
+  foreach file [env_list VERILOG_FILES] {
+    if {[catch {open $file} handle]} {
+      lappend lane_faults "RTL file unreadable ($handle)"
+      continue
+    }
+    set text [read $handle]
+    close $handle
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {//[^\n]*} $text {} text
+    if {[regexp -indices "\\ymodule\\s+$::env(DESIGN_NAME)\\y" $text start]} {
+      if {$rtl_file ne ""} {
+        lappend lane_faults "module $::env(DESIGN_NAME) in both [file tail $rtl_file] and [file tail $file]"
+      }
+      set rtl_file $file
+      set body [string range $text [lindex $start 0] [string first endmodule $text [lindex $start 1]]]
+    }
+  }
+  if {$rtl_file eq ""} {
+    lappend lane_faults "no module $::env(DESIGN_NAME) in VERILOG_FILES"
+  }
+
+  # Gated assigns, bit by bit, looked up from the lane side
+  set range {(\w+)\s*\[(\d+)(?::(\d+))?\]}
+  set gated [dict create]
+  foreach {match target high low source source_high source_low} \
+      [regexp -all -inline "\\yassign\\s+$range\\s*=\\s*$range\\s*&\\s*\\{\\s*\\d+\\s*\\{\\s*scan_enable\\s*\\}\\s*\\}\\s*;" $body] {
+    if {$low eq ""} { set low $high }
+    if {$source_low eq ""} { set source_low $source_high }
+    if {$high - $low != $source_high - $source_low} {
+      lappend lane_faults "assign to $target\[$high:$low\] unread: widths differ"
+      continue
+    }
+    for {set bit 0} {$bit <= $high - $low} {incr bit} {
+      set to "$target\[[expr {$low + $bit}]\]"
+      set from "$source\[[expr {$source_low + $bit}]\]"
+      dict set gated INPUT $to $from
+      dict set gated OUTPUT $from $to
+    }
+  }
+
+  # Lane instances in RTL order, and the port each scan pin should reach
+  foreach {match name connections} [regexp -all -inline "\\y$lane_master\\s+(\\w+)\\s*\\((\[^;\]*)\\)\\s*;" $body] {
+    lappend lane_names $name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $lane_master} {
+      lappend lane_faults "no $lane_master $name in the design"
+      continue
+    }
+    foreach {pin direction} {scan_in INPUT scan_out OUTPUT} {
+      set width 0
+      while {[[$inst getMaster] findMTerm "$pin\[$width\]"] ne "NULL"} {
+        incr width
+      }
+      if {![regexp "\\.$pin\\s*\\(\\s*$range\\s*\\)" $connections -> net high low]} {
+        lappend lane_faults "$name/$pin not connected to a slice in [file tail $rtl_file]"
+        continue
+      }
+      if {$low eq ""} { set low $high }
+      if {$high - $low + 1 != $width} {
+        lappend lane_faults "$name/$pin is $width bits, [file tail $rtl_file] gives [expr {$high - $low + 1}]"
+        continue
+      }
+      for {set bit 0} {$bit < $width} {incr bit} {
+        set wire "$net\[[expr {$low + $bit}]\]"
+        if {![dict exists $gated $direction $wire]} {
+          lappend lane_faults "$name/$pin\[$bit\] on $wire, which no gated assign joins to a port"
+          continue
+        }
+        lappend lane_wires [list $name "$pin\[$bit\]" $direction [dict get $gated $direction $wire]]
+      }
+    }
+  }
+  if {$rtl_file ne "" && ![llength $lane_names]} {
+    lappend lane_faults "no $lane_master instance in [file tail $rtl_file]"
+  }
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $lane_master && [$inst getName] ni $lane_names} {
+      lappend lane_faults "[$inst getName] is not a lane of [file tail $rtl_file]"
+    }
+  }
+
+  # Every scan port above the top's own chains carries exactly one lane pin
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(scan_in|scan_out)\[(\d+)\]$} [$bterm getName] -> base index] ||
+        $index < $::env(SCAN_CHAINS)} {
+      continue
+    }
+    set users [lsearch -all -index 3 -exact $lane_wires [$bterm getName]]
+    if {[llength $users] != 1} {
+      lappend lane_faults "[$bterm getName] reaches [llength $users] lane pins in [file tail $rtl_file]"
+    }
+  }
+
+  # Trace each connection in the layout
+  foreach wire $lane_wires {
+    lassign $wire name pin direction port
+    set iterm [[$block findInst $name] findITerm $pin]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      lappend lane_faults "no port $port for $name/$pin"
+    } elseif {[$iterm getNet] eq "NULL"} {
+      lappend lane_faults "$name/$pin unconnected"
+    } elseif {$direction eq "INPUT"} {
+      set source [scan_source [$iterm getNet] 1]
+      if {$source ne [list port $port]} {
+        lappend lane_faults "$name/$pin from [join $source { }], not port $port"
+      } else {
+        incr lane_traced
+      }
+    } else {
+      set source [scan_source [$bterm getNet] 1]
+      if {$source ne [list pin "$name/$pin"]} {
+        lappend lane_faults "$port from [join $source { }], not pin $name/$pin"
+      } else {
+        incr lane_traced
+      }
+    }
+  }
+}
+
 set left_out {}
 foreach inst $scan_flops {
   if {![dict exists $listed [$inst getName]]} {
@@ -526,12 +665,27 @@ if {[llength $left_out]} {
 
 set scan [llength $scan_flops]
 set traced [expr {[dict size $listed] - $lockups}]
-result scan [expr {$scan && ![llength $plain] && ![llength $open_scan] && ![llength $faults]}] \
-  [format "%d scan flops, %d plain flops%s%s; %s" $scan [llength $plain] \
-    [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] \
-    [expr {[llength $open_scan] ? ", unconnected [lrange $open_scan 0 4]" : ""}] \
-    [expr {[llength $faults] ? "[llength $faults] chain faults in [file tail $chain_file]: [join [lrange $faults 0 4] {; }]" :
-      "[llength $chains] chains of $traced flops and $lockups lockup latches traced from scan_in to scan_out as listed in [file tail $chain_file]"}]]
+set detail [format "%d scan flops, %d plain flops%s%s; " $scan [llength $plain] \
+  [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] \
+  [expr {[llength $open_scan] ? ", unconnected [lrange $open_scan 0 4]" : ""}]]
+if {[llength $faults]} {
+  append detail "[llength $faults] chain faults in [file tail $chain_file]: [join [lrange $faults 0 4] {; }]"
+} else {
+  append detail "[llength $chains] chains of $traced flops and $lockups lockup latches traced from scan_in to scan_out as listed in [file tail $chain_file]"
+}
+if {[dict exists $plan scan_lanes]} {
+  set ports [lsort -unique [lmap wire $lane_wires {lindex $wire 3}]]
+  if {[llength $lane_faults]} {
+    append detail "; $lane_traced of [llength $lane_wires] lane connections traced, [llength $lane_faults] lane faults: [join [lrange $lane_faults 0 4] {; }]"
+  } else {
+    set inputs [lmap port [lsearch -all -inline $ports scan_in*] {regexp -inline {\d+} $port}]
+    set outputs [lmap port [lsearch -all -inline $ports scan_out*] {regexp -inline {\d+} $port}]
+    append detail [format "; %d lane connections traced, scan_in\[%d:%d\] to the scan inputs of %s and their scan outputs to scan_out\[%d:%d\], as wired in %s" \
+      $lane_traced [tcl::mathfunc::max {*}$inputs] [tcl::mathfunc::min {*}$inputs] [join $lane_names {, }] \
+      [tcl::mathfunc::max {*}$outputs] [tcl::mathfunc::min {*}$outputs] [file tail $rtl_file]]
+  }
+}
+result scan [expr {$scan && ![llength $plain] && ![llength $open_scan] && ![llength $faults] && ![llength $lane_faults]}] $detail
 
 # -----------------------------------------------------------------------------
 # Supply pins
