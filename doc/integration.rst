@@ -485,7 +485,10 @@ read, carry no gate area.
 
 ``flow/check_floorplan.tcl`` reads a level's placed database with its Liberty,
 func SDC and chain list (``scan_chains.txt``) and fails when an item listed
-below fails or cannot be checked.
+below fails or cannot be checked. At the top it also reads the RTL's lane
+instances and the gated assigns of ``lane_scan_in`` and ``lane_scan_out``,
+which give the port that each lane scan pin must reach. The database under
+check is not used for that.
 ``flow/test_check_floorplan.py`` writes faulty copies of both levels and
 requires each to fail its item.
 
@@ -502,12 +505,18 @@ pins            lane: every signal pin on the west edge, top: each group on its 
 layers          lane met1 to met4, top met1 to met5, in settings and database         --
 scan            no plain flop, every scan enable connected, each chain traced from    a chain broken, a
                 ``scan_in`` to ``scan_out`` through the flops and lockup latches      flop's own output,
-                listed, every scan flop in a chain                                    a flop bypassed or
-                                                                                      left out, no chain,
-                                                                                      a list that differs,
-                                                                                      is missing, unread
-                                                                                      or empty, a port
-                                                                                      removed
+                listed, every scan flop in a chain. At the top, each lane's           a flop bypassed or
+                ``scan_in`` and ``scan_out`` pins traced through the ``scan_enable``  left out, no chain,
+                gates and buffers to the top ports that the RTL connects them to,     a list that differs,
+                and every ``scan_in`` and ``scan_out`` port above the top's own       is missing, unread
+                chains connected to exactly one lane pin                              or empty, a port
+                                                                                      removed, two lanes'
+                                                                                      inputs swapped, a
+                                                                                      lane output open, a
+                                                                                      lane input from the
+                                                                                      wrong port, a lane's
+                                                                                      outputs crossed or
+                                                                                      inputs shorted
 supply          every supply pin on a supply net, and supply pins on the block        a supply pin cut off
 sdc             every name in the SDC matches                                         an unmatched port
 constrained     ``check_setup`` reports nothing                                       output delays dropped

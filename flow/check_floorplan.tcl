@@ -609,7 +609,7 @@ if {[dict exists $plan scan_lanes]} {
     lappend lane_faults "no $lane_master instance in [file tail $rtl_file]"
   }
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $lane_master && [$inst getName] ni $lane_names} {
+    if {$rtl_file ne "" && [[$inst getMaster] getName] eq $lane_master && [$inst getName] ni $lane_names} {
       lappend lane_faults "[$inst getName] is not a lane of [file tail $rtl_file]"
     }
   }
@@ -622,7 +622,7 @@ if {[dict exists $plan scan_lanes]} {
     }
     set users [lsearch -all -index 3 -exact $lane_wires [$bterm getName]]
     if {[llength $users] != 1} {
-      lappend lane_faults "[$bterm getName] reaches [llength $users] lane pins in [file tail $rtl_file]"
+      lappend lane_faults "[$bterm getName] reaches [llength $users] lane pins in the RTL"
     }
   }
 
@@ -676,7 +676,7 @@ if {[llength $faults]} {
 if {[dict exists $plan scan_lanes]} {
   set ports [lsort -unique [lmap wire $lane_wires {lindex $wire 3}]]
   if {[llength $lane_faults]} {
-    append detail "; $lane_traced of [llength $lane_wires] lane connections traced, [llength $lane_faults] lane faults: [join [lrange $lane_faults 0 4] {; }]"
+    append detail "; $lane_traced of [llength $lane_wires] lane connections traced: [join [lrange $lane_faults 0 4] {; }]"
   } else {
     set inputs [lmap port [lsearch -all -inline $ports scan_in*] {regexp -inline {\d+} $port}]
     set outputs [lmap port [lsearch -all -inline $ports scan_out*] {regexp -inline {\d+} $port}]

@@ -91,6 +91,23 @@ FAULTS = [
     ("chain_list_unparsed", "alder_lane", "write_chains \"[chain_text]chain\\n\"", None, "scan"),
     ("chain_list_empty", "alder_lane", "write_chains \"# no chain\\n\"", None, "scan"),
     ("scan_output_removed", "alder_lane", "odb::dbBTerm_destroy [$block findBTerm {scan_out[1]}]", None, "scan"),
+    ("lane_scan_inputs_swapped", "alder_cce",
+     "lassign [macros alder_lane] first second\n"
+     "swap_nets [$first findITerm {scan_in[0]}] [$second findITerm {scan_in[0]}]", None, "scan"),
+    ("lane_scan_output_open", "alder_cce",
+     "[[lindex [macros alder_lane] 2] findITerm {scan_out[1]}] disconnect", None, "scan"),
+    ("lane_scan_input_wrong_port", "alder_cce",
+     "set pin [[lindex [macros alder_lane] end] findITerm {scan_in[1]}]\n"
+     "$pin disconnect\n"
+     "$pin connect [[$block findBTerm {scan_in[2]}] getNet]", None, "scan"),
+    ("lane_scan_outputs_crossed", "alder_cce",
+     "set lane [lindex [macros alder_lane] 1]\n"
+     "swap_nets [$lane findITerm {scan_out[0]}] [$lane findITerm {scan_out[1]}]", None, "scan"),
+    ("lane_scan_inputs_shorted", "alder_cce",
+     "set lane [lindex [macros alder_lane] 2]\n"
+     "set pin [$lane findITerm {scan_in[1]}]\n"
+     "$pin disconnect\n"
+     "$pin connect [[$lane findITerm {scan_in[0]}] getNet]", None, "scan"),
 ]
 
 PRELUDE = """
@@ -137,6 +154,15 @@ proc middle_flops {} {
     }
   }
   error "no three flops in a row in chain 0"
+}
+
+proc swap_nets {first second} {
+  set first_net [$first getNet]
+  set second_net [$second getNet]
+  $first disconnect
+  $second disconnect
+  $first connect $second_net
+  $second connect $first_net
 }
 
 proc own_output {inst} {

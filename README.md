@@ -218,9 +218,6 @@ Open:
   ECO stage (record 25, section 5.1; cause not read), and the top's
   layout, sign-off, project checks of layout, hand-off views and release
   runs, which were not reached.
-- The floorplan check traces the top's own two chains; the top's wiring
-  from its scan ports to the lane pins, which carries chains 2 to 9, is
-  traced only by the scan shift simulation.
 
 ## Use
 
