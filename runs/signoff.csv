@@ -29,15 +29,15 @@ alder_cce-eco,timed_endpoints,21488
 alder_cce-eco,wire_length_um,2.68458e+06
 alder_lane,bench_sample_cycles,155.25
 alder_lane,bench_sweep_cycles,32599.8
-alder_lane,cell_area_um2,415889
+alder_lane,cell_area_um2,416428
 alder_lane,core_area_um2,771072
 alder_lane,die_area_um2,793710
 alder_lane,excepted_endpoints,0
 alder_lane,exceptions,2
-alder_lane,hold_slack_ns,0.07261
+alder_lane,hold_slack_ns,0.100045
 alder_lane,period_ns,12.2
-alder_lane,power_mw,39.0179
-alder_lane,setup_slack_ns,-0.032566
+alder_lane,power_mw,39.0246
+alder_lane,setup_slack_ns,0.130806
 alder_lane,synth_cells,39430
 alder_lane,timed_endpoints,25516
-alder_lane,wire_length_um,1.77961e+06
+alder_lane,wire_length_um,1.78023e+06
