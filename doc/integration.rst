@@ -441,7 +441,12 @@ again, which takes about 40 minutes in the lane. In record 15 that reroute
 left the lane's setup at -0.248 ns, against +0.056 ns before the stage, and
 the stage's guard stopped it. In record 20 the retries found new nets each
 time (21, 4, 2, 1, 1 and 6), and the full reroute took the lane from
--0.033 to +0.137 ns, so the lane's final database is its ECO stage's. This
+-0.033 to +0.137 ns. In record 25 the same retries ended with the router at
+93,651 violations, and the full reroute in the same session never left
+that count. The lane's stage therefore removes every signal wire before its
+first detailed route (``ECO_REROUTE=full``, 12 threads), which took 45
+minutes in record 26 and left the lane at +0.131 ns, so the lane's final
+database is its ECO stage's. This
 repair stage stopped on congestion at the top, in the incremental global
 route (GRT-0232, record 13) and, with congestion allowed, on the congested
 guides of its first antenna round (DRT-0352, record 15).

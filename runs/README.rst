@@ -97,6 +97,12 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 25b    alder_lane   sign-off        -0.033     -0.117     +0.073 0        0     415,889 (56%)          25_release
 25c    alder_cce    global route    +0.273     0          +0.100 0        n/r   not kept               25_release
 25d    alder_cce    detailed route  +0.531     0          -0.067 0        0     not kept               25_release
+26a    alder_lane   ECO (build)     +0.131     0          +0.103 0        0     not kept               26_release
+26b    alder_lane   sign-off        +0.131     0          +0.100 0        0     416,428 (56%)          26_release
+26c    alder_cce    global route    +0.539     0          +0.100 0        n/r   not kept               26_release
+26d    alder_cce    detailed route  +0.499     0          -0.006 0        0     not kept               26_release
+26e    alder_cce    sign-off        +0.662     0          +0.070 0        0     296,935 own cells      26_release
+26f    both         flat timing     +0.131     0          +0.070 --       --    --                     26_release
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -193,3 +199,9 @@ sign-off, is on the routed database and is SIGNOFF OPEN on setup. Run 25c
 is the flow's estimate, and run 25d the top's route stage with the flow's
 extraction, whose hold at ff carries the 0.22 ns at the lane clock pins;
 the build stopped in the top's ECO stage that follows.
+
+Runs 26a to 26f are release 1.4's build, continued from run 25's routed
+lane and the top's synthesis. Run 26a is the lane's ECO stage with one full
+reroute, and runs 26c and 26d the flow's estimate and extraction of the
+top, whose hold at ff carries the 0.22 ns at the lane clock pins. Run 26e
+rests on the SRAM's typical-only model.
