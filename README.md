@@ -9,27 +9,23 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed ECO'd top of release 1.3, run record 24](doc/figures/alder_cce_eco_final_23.png)
+![Routed top of release 1.4, run record 26](doc/figures/alder_cce_final_26.png)
 
-**Release 1.3** (commit 24075ac, run record 24) is the last signed-off
-release: the lane `alder_lane`, release 1.2's top and the ECO'd top
-`alder_cce-eco` are SIGNOFF PASS, with the project's checks and the
-release runs passing, and the picture above is its top. Its RTL has the
-four faults that release 1.4 fixes.
+**Release 1.4** (run record 26) is signed off: the lane `alder_lane` and
+the top `alder_cce` are SIGNOFF PASS, and the project's checks of the
+final netlists pass (scan shift, bank read latency, four-state reset,
+register file bench, flat timing and clock insertion), as do the release
+runs (`signoff run --release`) of both levels. The layout was built by
+`make signoff` started at commit 4fa353b. Later commits change the bench,
+the proofs, the floorplan check, the pending list (now empty) and the
+documents, and leave the RTL,
+constraints, flow and sign-off configuration as they were. The lane's
+sign-off read the bench of 4fa353b; the top's sign-off and both release
+runs read the bench with the `test=two_runs` check added after it. The
+picture above is the top.
 
-**Release 1.4** is in progress and **not signed off**. Its RTL, bench,
-checks and documents are on main, and its build (run record 25, `make
-signoff LANE_FINAL_SOURCE=route` at commit 89801b5) has the lane SIGNOFF OPEN on one item: setup misses by 0.033 ns
-at ss on 4 of its 12,637 endpoints (the scheduler's row into the own FIFO),
-because its final database is the routed one (`LANE_FINAL_SOURCE=route`).
-The lane's ECO stage, which repaired that path in releases 1.2 and 1.3,
-stopped making progress in this build: its full reroute stayed at 93,651
-violations from its 5th to its 64th iteration and was stopped. The top was
-routed on those lane views without overflow or routing violations (+0.531
-ns of setup at ss in the flow's extraction), and the build stopped in its
-ECO stage, so the top has no final database, sign-off or project checks
-of layout yet. The lane's
-row and the top's `levels` row stand in `signoff/pending`.
+**Release 1.3** (commit 24075ac, run record 24) was the previous
+signed-off release. Its RTL has the four faults that release 1.4 fixes.
 
 Release 1.4 fixes, against release 1.3:
 - An ABORT while the run's end word waited to enter the east FIFO (one
@@ -55,6 +51,9 @@ Release 1.4 fixes, against release 1.3:
 - The interface and the specification give the cycles in which START and
   ABORT act (t+3), the reset cycles, the return to IDLE and ten other
   statements that were missing or wrong.
+- The lane's ECO stage routes every signal net again in one detailed
+  route (integration notes, section 5.2). Its retries on wires that the
+  router refused ended at 93,651 violations in run record 25.
 - The top is built from its own sources, which hold SAT_COUNT.
   Release 1.3's ECO scripts, patches and sign-off configuration
   (`eco/`, `flow/eco_*`, `flow/alder_cce_eco/`,
@@ -103,30 +102,28 @@ top's own traffic holds a lane's credits at most one cycle short of that
 
 Figures that rest on the SRAM's typical-only model are marked as
 estimates. "Sign-off" is the machine's `signoff run`. Rows that name
-runs/24 are release 1.3's signed-off build; rows that name runs/25 are
-release 1.4's RTL and its build, whose top has no sign-off yet.
+runs/26 are release 1.4's signed-off build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Noise vector rate (sample_cycles) | at most 170 cycles | 155.25, over whole periods of the admission pattern (171.00 on release 1.3's RTL) | bench `test=workload` and `test=edges`, sign-off runs/25 |
-| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/25 |
+| Noise vector rate (sample_cycles) | at most 170 cycles | 155.25, over whole periods of the admission pattern (171.00 on release 1.3's RTL) | bench `test=workload` and `test=edges`, sign-off runs/26 |
+| Jacobi sweep (sweep_cycles) | at most 40,000 cycles | 32,600 | bench `test=workload`, sign-off runs/26 |
 | Diagonal cell latency | at most 12 cycles | 12, asserted | `tests/unit/run_diag.sh` |
-| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs (RTL; release 1.3 on its final netlists) | `tests/bank_latency`, CI of 89801b5, runs/24 |
-| Control outputs after reset (four-state) | none unknown | none unknown (RTL; release 1.3 on its final netlists) | `tests/reset_xcheck`, CI of 89801b5, runs/24 |
-| SAT_COUNT | counts every saturation report, saturates at 0xFFFF | bench `test=sat_count` and every full run; unit bench to 0xFFFF | sign-off bench, `tests/unit/run_regfile.sh`, CI of 89801b5 |
-| Coverage, lines / branches | at least 90% / 90% | lane 99.6% / 98.5% (runs/25); top: CI of 89801b5 passes, figures not taken | sign-off coverage |
-| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,430 | synthesis, runs/25, specification 10.4 |
-| Top's own cells | estimate 14,000; ceiling 42,000 | 21,847 (release 1.3's ECO'd top 21,815) | synthesis, runs/25, specification 10.4 |
-| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, floorplan check, sign-off goals runs/25 |
+| Bank read latency | at most 6, equal for all pairs | 5 for all 64 pairs, on the final netlists | `tests/bank_latency`, runs/26 |
+| Control outputs after reset (four-state) | none unknown | none unknown, on the final netlists | `tests/reset_xcheck`, runs/26 |
+| SAT_COUNT | counts every saturation report, saturates at 0xFFFF | bench `test=sat_count` and every full run; unit bench to 0xFFFF | sign-off bench, `tests/unit/run_regfile.sh`, runs/26 |
+| Coverage, lines / branches | at least 90% / 90% | lane 99.6% / 98.5%, top 99.6% / 98.6% | sign-off coverage, runs/26 |
+| Lane cells (MULTIPLIERS 4) | estimate 17,000; ceiling 51,000 | 39,430 | synthesis, runs/26, specification 10.4 |
+| Top's own cells | estimate 14,000; ceiling 42,000 | 21,847 | synthesis, runs/26, specification 10.4 |
+| Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, floorplan check, sign-off goals runs/26 |
 | Layers | lane met1 to met4, top met1 to met5 | as planned | floorplan check, CI |
-| Lane setup / hold | 0 / 0 | +0.137 ns at ss / +0.100 ns at ff | sign-off, runs/24 (release 1.3) |
-| Top setup / hold | 0 / 0 | +0.934 ns at ss / +0.085 ns at ff (estimate; +0.938 / +0.085) | sign-off, runs/24 (release 1.3) |
-| Flat setup / hold | 0 / 0 | +0.137 ns at ss / +0.054 ns at ff (estimate; +0.057 at ff), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/24 (release 1.3) |
-| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.492 ns at ss (lane 0 flops), 3.05 ns at tt, 2.024 ns at ff: PASS (5.477 ns at ss) | `flow/run_flat.sh insertion`, runs/24 (release 1.3) |
-| Lane clock pins (release 1.2 target) | within 0.15 ns at every corner; worst flop at most 5.5 ns at ss | 0.076 / 0.044 / 0.028 ns at ss / tt / ff; 5.492 ns (0.073 / 0.042 / 0.027; 5.477 ns) | `flow/run_flat.sh insertion`, runs/24 (release 1.3) |
-| IR drop | at most 1.5% | 0.011% (lane), 0.043% (both tops, estimate) | sign-off, runs/24 (release 1.3) |
-| Lane setup / hold, release 1.4 build | 0 / 0 | -0.033 ns at ss (open, `signoff/pending`) / +0.073 ns at ff | sign-off, runs/25 |
-| Scan chains | ten, shift without error | PASS on release 1.3's final netlists; traced on release 1.4's placed databases of both levels | `tests/scan` runs/24, floorplan check runs/25 |
+| Lane setup / hold | 0 / 0 | +0.131 ns at ss / +0.100 ns at ff | sign-off, runs/26 |
+| Top setup / hold | 0 / 0 | +0.662 ns at ss / +0.070 ns at ff (estimate) | sign-off, runs/26 |
+| Flat setup / hold | 0 / 0 | +0.131 ns at ss / +0.070 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/26 |
+| Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.382 ns at ss (lane 1 flops), 2.987 ns at tt, 1.992 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/26 |
+| Lane clock pins (release 1.2 target) | within 0.15 ns at every corner; worst flop at most 5.5 ns at ss | 0.044 / 0.034 / 0.024 ns at ss / tt / ff; 5.382 ns | `flow/run_flat.sh insertion`, runs/26 |
+| IR drop | at most 1.5% | 0.0115% (lane), 0.043% (top, estimate) | sign-off, runs/26 |
+| Scan chains | ten, shift without error | PASS on the final netlists; traced on the placed databases of both levels, the top's wiring to the lanes too | `tests/scan` runs/26, floorplan check |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
 14,000 in the top. Nothing was padded or cut. The specification, section
@@ -144,18 +141,16 @@ Closed:
   specification. The RTL changes after freeze are listed with their reasons
   in the specification, section 11, the last being release 1.4's four
   fixes (run record 25).
-- Release 1.3's lane, release 1.2's top and the ECO'd top: every sign-off
-  check passes, with the release runs of the lane and the ECO
-  configuration (runs/24). In release 1.4's build the lane passes every
-  sign-off check but setup (runs/25).
-- Mutants pass their bars at both levels in the continuous integration of
-  89801b5: the lane at 96.7% of all and 90% of control mutants, the top at
+- Release 1.4's lane and top: every sign-off check passes (runs/26), and
+  the release runs of both levels pass. Release 1.3's lane, release 1.2's top and
+  the ECO'd top passed before it (runs/24).
+- Mutants pass their bars at both levels in the sign-off runs of record
+  26: the lane at 96.7% of all and 90% of control mutants, the top at
   86.7% and 70% (14 of 20, its bar).
 - Flat timing across both levels in func and shift at ss, tt and ff, clock
-  insertion within 6.0 ns, the scan shift, the bank read latency, the
-  four-state reset and the register file bench, on release 1.3's tops
-  (runs/24). On release 1.4's RTL the bank latency, reset and register file
-  checks pass in the continuous integration.
+  insertion within 6.0 ns, the scan shift of all ten chains, the bank read
+  latency, the four-state reset and the register file bench, on release
+  1.4's final netlists (runs/26).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty and SPEF at three
   corners, netlists and SDCs of the lane and of the top (integration
   notes, section 6).
@@ -163,27 +158,39 @@ Closed:
   checks in a clear and the noise rate (155.25 cycles a vector), each with
   a bench case that fails on release 1.3's RTL (run record 25, section 2),
   the noise-rate figure over whole periods, and the floorplan check's
-  channel bound and chain trace, each seen to fail on a faulty input
-  (record 25, sections 3 and 4).
+  channel bound and chain traces, the top's wiring to the lanes included,
+  each seen to fail on a faulty input (record 25, sections 3 and 4; record
+  26, section 4).
+- The lane's ECO stage converges in one full reroute (record 26, section
+  1).
+- Mutant survivors of release 1.4: T3, T16, T32 (lane 0) and L107 are
+  proved equivalent by new proofs, T32 in lane 3 is caught by
+  `test=two_runs`, and T95, T98, T100, T104 and T108 keep their proofs
+  (Tests, section 4.7).
 
 Open:
-- The twelve bench runs took 54.3 s together in a run of `tb/run_bench.sh`
-  on a shared machine (60 s in the lane's sign-off bench check of run
-  record 25), over the 40 s at which the tool notes that gate-level runs
-  and mutants slow down (43.6 s for eleven runs in release 1.3). The new
-  run `test=edges` takes about 11.6 s, most of it in 18 complete runs
+- The twelve bench runs took 55.0 s together in a run of
+  `tb/run_bench.sh` on a machine with other work (44 s in the lane's
+  sign-off bench check and 89 s in the top's, run record 26), over the
+  40 s at which the tool notes that gate-level runs and mutants slow down.
+  The run `test=edges` takes about 11.6 s, most of it in 18 complete runs
   around the end word. The runs were not shortened.
-- The continuous integration took 49 minutes in a clean checkout of 89801b5
-  (record 25, section 6), beside the lane's ECO stage, over the 20 minutes it aims at: the top's
-  placement now runs in it for the floorplan check, and the top's mutants
-  run the longer bench.
+- The continuous integration took 49 minutes in a clean checkout of
+  89801b5 (record 25, section 6), beside the lane's ECO stage, over the 20
+  minutes it aims at: the top's placement runs in it for the floorplan
+  check, and the top's mutants run the longer bench.
 - Four vectors in the triangle rest on the deadlock argument of the
   specification, section 6.2, which is derived from the RTL and not
   proved; the bench's runs with a full-rate source and the lane unit bench
-  with credits held back pass. The bound on how long the top's traffic
-  holds a lane's credits (section 6.2) no longer keeps the top's traffic
-  from the first-entry case, which the scheduler handles and the lane unit
-  bench exercises.
+  with credits held back pass. The proof `ring_elements` assumes at most
+  three vectors in the triangle and is undecided on release 1.4's RTL, so
+  survivor T94 has no proof (Tests, section 4.7). The bound on how long the
+  top's traffic holds a lane's credits (section 6.2) no longer keeps the
+  top's traffic from the first-entry case, which the scheduler handles and
+  the lane unit bench exercises.
+- Survivors T19, L25 and L100 are equivalent by the arguments of Tests,
+  section 4.7, with no proof. Sign-off does not read the proofs, so its
+  mutants check lists all of release 1.4's survivors.
 - With the mended RTL the `test=edges` windows around retirements no longer
   meet an assertion, so they show only that the runs after the ABORT are
   right.
@@ -191,13 +198,6 @@ Open:
   taken by the next run once `in_ready` rises, as a valid and ready
   handshake gives; the bench's source withdraws its word at the end of
   each run, and the interface states no rule for it.
-- The top's survivors on release 1.4's RTL (continuous integration of
-  89801b5) are 3, 16, 19 and 32 of all mutants and 94, 95, 98, 100, 104
-  and 108 of the control mutants, among them `select_clear` held low
-  (3), the reset pipeline's last stage (19, 95) and the landing counter
-  (98). They were not analysed and have no better test yet. The proofs of
-  `tests/mutants/prove.py` were made for release 1.1's survivors (run
-  record 14, Tests, section 4.5) and were not run on release 1.4's RTL.
 - SAT_COUNT's clear mask acts only on a report already on its way when a
   clear begins, which no test produces (design review, E8).
 - The timing views (Liberty) of both levels carry no on-chip variation and
@@ -208,16 +208,12 @@ Open:
 - The lane's trunk net runs partly on met2 below the clock nets' minimum
   layer met3, where the global router found no room on met4 (record 22,
   section 6); the congestion there was not read.
-- The lane ECO stage's retries on wires that the router refuses
-  (`DRT-1010`) did not converge in any build, and the stage then routes
-  the lane again in full, which did not converge in release 1.4's build.
+- The ECO stage's retries on wires that the router refuses (`DRT-1010`),
+  which the lane no longer takes, did not converge in any build, and the
+  cause of the 93,651 violations they left in record 25 was not examined.
 - The bank clock pins far from any register leaf hang a long wire on a
   level-5 net of the register tree (record 21, section 7); sign-off passes
   on it.
-- Release 1.4's build: the lane's setup miss of 0.033 ns and the stopped
-  ECO stage (record 25, section 5.1; cause not read), and the top's
-  layout, sign-off, project checks of layout, hand-off views and release
-  runs, which were not reached.
 
 ## Use
 
@@ -231,15 +227,15 @@ the sky130A kit in `$PDK_ROOT`.
 | `make test` | the continuous integration: model and unit checks, the sign-off function checks (bench, mutants, coverage) at both levels, the placement of both levels with the floorplan check and its fault test, and early sign-off runs of both levels |
 | `make final-lane`, `make final-top` | a level from its RTL to its final database, netlist, parasitics and GDS under `build/`; the lane takes its timing ECO stage (`LANE_FINAL_SOURCE=route` takes its routed database) and the top its ECO stage for antennas and slew misses (`TOP_FINAL_SOURCE=route` takes the routed one) |
 | `make handoff` | the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of the lane and of the top |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on the lane and the top, the scan shift, bank latency, reset and register file simulations, flat timing and the insertion report; release 1.4's build used `LANE_FINAL_SOURCE=route` (run record 25) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on the lane and the top, the scan shift, bank latency, reset and register file simulations, flat timing and the insertion report |
 | `make pictures` | routed layout pictures of both final databases under `build/pictures/` |
 | `tb/run_bench.sh` | the testbench's twelve runs, with a table of times |
 | `python3 tests/mutants/prove.py` | the equivalence proofs of the top's control survivors, the ring's rules at the lanes' ports and the lanes' side of them |
 | `tests/unit/run_lane.sh` | the lane unit bench, each lane with its output credits on time and held back |
 | `flow/run_flat.sh timing`, `flow/run_flat.sh insertion` | flat timing and clock insertion of both levels from their sign-off outputs |
 
-The flow runs at six threads for the lane and eight for the top, fixed in
-the Makefile, since placement and routing repeat exactly only at one count.
+The flow runs at six threads for the lane (twelve in its ECO stage) and
+eight for the top, fixed in the Makefile, since placement and routing repeat exactly only at one count.
 `build/` is a link to a folder outside the checkout, made by hand.
 Release 1.3's functional ECO runs at commit 154233b (`make signoff`
 there builds release 1.2's top and the ECO'd top).
