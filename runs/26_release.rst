@@ -71,8 +71,8 @@ top's detailed route. Times from the stamps and logs:
 =============================================== ============== ===========
 Stage                                           Done at        Took
 =============================================== ============== ===========
-lane ECO stage                                  02:15          45 min
-lane final and views                            02:17          2 min
+lane ECO stage                                  02:10          45 min
+lane final and views                            02:14          4 min
 top floorplan to placement                      02:24          10 min
 top clock tree and global route                 02:34          10 min
 top detailed route, four antenna rounds         03:53          79 min
