@@ -88,9 +88,9 @@ estimate. Its detailed route reached 0 violations, and four antenna rounds
 (2,264, 466, 109 and 23 diodes) took every net under the ratio. The route
 stage's extraction reads +0.499 ns of setup at ss and -0.006 ns of hold at
 ff in the flow SDC, whose hold carries 0.22 ns of uncertainty at the lane
-clock pins, and 21 slew misses. The ECO stage upsized the one driver that
-still missed slew at ss and rerouted its two nets, which left +0.497 ns,
-+0.004 ns and no slew or capacitance miss.
+clock pins, and 21 slew misses. The ECO stage, on the kit's extraction,
+found one net with a slew miss at ss, upsized its driver and rerouted two
+nets, which left +0.497 ns, +0.004 ns and no slew or capacitance miss.
 
 3 Sign-off
 ==========
