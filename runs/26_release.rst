@@ -150,6 +150,11 @@ new check of ``test=two_runs`` (``runs/signoff_26/release.txt``)::
     SIGNOFF PASS alder_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
     SIGNOFF PASS alder_cce: 31 passed; not applicable: frozen, rebuilt, faults
 
+The continuous integration's check of a567f61 (``.ci/run`` in a clean
+clone with an empty HOME) passed in 48 minutes, beside the release runs,
+with the floorplan check's fault test at 26 passed and 0 failed. The
+commits after it change only the documents and ``runs/``.
+
 .. image:: ../doc/figures/alder_cce_final_26.png
 
 .. image:: ../doc/figures/alder_lane_final_26.png

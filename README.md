@@ -175,10 +175,10 @@ Open:
   40 s at which the tool notes that gate-level runs and mutants slow down.
   The run `test=edges` takes about 11.6 s, most of it in 18 complete runs
   around the end word. The runs were not shortened.
-- The continuous integration took 49 minutes in a clean checkout of
-  89801b5 (record 25, section 6), beside the lane's ECO stage, over the 20
+- The continuous integration took 48 minutes in a clean checkout of
+  a567f61 (record 26, section 3), beside the release runs, over the 20
   minutes it aims at: the top's placement runs in it for the floorplan
-  check, and the top's mutants run the longer bench.
+  check and its fault test, and the top's mutants run the longer bench.
 - Four vectors in the triangle rest on the deadlock argument of the
   specification, section 6.2, which is derived from the RTL and not
   proved; the bench's runs with a full-rate source and the lane unit bench
