@@ -92,10 +92,90 @@ proc stronger_master {name} {
   return ""
 }
 
-# Gives each net's driving cell a stronger size, legalizes the placement
-# and returns the nets of every cell that it moved or resized. A net driven
-# by a block's pin or a cell with no stronger size keeps its driver, and the
-# stage says so.
+# A driving cell with no stronger size (a hold delay cell, dlygate4sd3_1,
+# comes only in size 1) gets a buffer after it: the buffer takes the net
+# and its loads, and the cell drives the buffer over a new short net. In
+# the build of run record 27 the hold buffer hold15471 drove u_lane1's
+# cmd_clear over 270 um with 13 diodes (0.075 pF) and read 1.128 ns of slew
+# at ss against 1.0, before and after the reroute below; the path had 8.4 ns
+# of setup slack at ss and 0.55 ns of hold slack at ff, so a buffer's delay
+# costs neither. The buffer stands on the driver's place until the
+# legalisation. Its new net's name goes to ::eco_short_nets, which take
+# guides around their pins in place of the global route's.
+set ::eco_drive_buffer sky130_fd_sc_hd__buf_4
+set ::eco_short_nets {}
+proc drive_buffer {driver net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_drive_buffer]
+  if {$master eq "NULL"} {
+    error "eco: no master $::eco_drive_buffer"
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    error "eco: [$driver getName] drives no pin of [$net getName]"
+  }
+  set name eco_drive_[$driver getName]
+  set short [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$short eq "NULL" || $buffer eq "NULL"} {
+    error "eco: $name or its net exists already"
+  }
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [$driver getOrient]
+  $buffer setPlacementStatus PLACED
+  $output disconnect
+  $output connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  lappend ::eco_short_nets $short
+  puts "eco: [$net getName]: [$driver getName] ([[$driver getMaster] getName]) has no stronger size, $name ($::eco_drive_buffer) drives the net after it"
+  return $buffer
+}
+
+# Guides around a short new net's pins, from li1 to met3, a global-route
+# cell's width past them, and no wires.
+proc short_net_guides {net} {
+  set tech [ord::get_db_tech]
+  set margin [ord::microns_to_dbu 3.45]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set layers {li1 met1 met2 met3}
+  for {set k 0} {$k < [llength $layers]} {incr k} {
+    set layer [$tech findLayer [lindex $layers $k]]
+    set up [$tech findLayer [lindex $layers [expr {min($k + 1, [llength $layers] - 1)}]]]
+    odb::dbGuide_create $net $layer $up $box 0
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [$net getName] takes guides around its [llength $xs] pins"
+}
+
+# Gives each net's driving cell a stronger size, or a buffer after it
+# (drive_buffer) where its family has none, legalizes the placement and
+# returns the nets of every cell that it moved, resized or added. A net
+# driven by a block's pin keeps its driver, and the stage says so.
 proc stronger_drivers {nets} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -115,9 +195,13 @@ proc stronger_drivers {nets} {
       continue
     }
     set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isBlock]} {
+      puts "eco: [$net getName]: its driver [$driver getName] ($master) is a block and is kept"
+      continue
+    }
     set stronger [stronger_master $master]
-    if {[[$driver getMaster] isBlock] || $stronger eq ""} {
-      puts "eco: [$net getName]: no stronger size for [$driver getName] ($master)"
+    if {$stronger eq ""} {
+      lappend resized [drive_buffer $driver $net]
       continue
     }
     if {![$driver swapMaster [[ord::get_db] findMaster $stronger]]} {
@@ -151,7 +235,7 @@ proc stronger_drivers {nets} {
       }
     }
   }
-  puts "eco: [llength $resized] drivers resized, [expr {[llength $changed] - [llength $resized]}] more cells moved, [llength $result] nets touched"
+  puts "eco: [llength $resized] drivers resized or buffered, [expr {[llength $changed] - [llength $resized]}] more cells moved, [llength $result] nets touched"
   return $result
 }
 
@@ -397,7 +481,11 @@ if {[llength $nets]} {
   odb::read_db $groute_db [stage_file groute.odb]
   set groute_block [[$groute_db getChip] getBlock]
   foreach net $found {
-    guides_from_global_route $net $groute_block
+    if {[lsearch -exact $::eco_short_nets $net] >= 0} {
+      short_net_guides $net
+    } else {
+      guides_from_global_route $net $groute_block
+    }
   }
   puts "eco: [llength $found] nets rerouted"
   detailed_route -output_drc [stage_file eco_drc.rpt] -verbose 1
