@@ -1,7 +1,7 @@
 name,figure,value
 alder_cce,bench_sample_cycles,155.25
 alder_cce,bench_sweep_cycles,32599.8
-alder_cce,cell_area_um2,300498
+alder_cce,cell_area_um2,300506
 alder_cce,core_area_um2,8.1476e+06
 alder_cce,die_area_um2,8.26653e+06
 alder_cce,excepted_endpoints,0
@@ -12,7 +12,7 @@ alder_cce,power_mw,269.599
 alder_cce,setup_slack_ns,0.579532
 alder_cce,synth_cells,21847
 alder_cce,timed_endpoints,21488
-alder_cce,wire_length_um,2.63294e+06
+alder_cce,wire_length_um,2.63295e+06
 alder_cce-eco,bench_sample_cycles,163.41
 alder_cce-eco,bench_sweep_cycles,32600.4
 alder_cce-eco,cell_area_um2,300219
