@@ -470,7 +470,14 @@ antenna rounds then run again. In record 21 the route stage's antenna
 rounds had detoured four nets across the band (one at 0.417 pF), which
 the guides brought back. In record 22 one net of 507 um from a ``buf_2``
 read 1.048 ns at sign-off without a detour, and ``buf_4`` took it to a
-slew slack of +0.071 ns. The stage does not extract before it routes: with
+slew slack of +0.071 ns. A driver with no stronger size (the hold delay
+cell ``dlygate4sd3_1`` comes in size 1 only) keeps its size and gets a
+``buf_4`` after it: the buffer takes the net and its loads, is legalized
+beside the driver, and the driver reaches it over a new short net with
+guides from li1 to met3 around its two pins. The buffer's delay adds to
+both setup and hold slack of the path. In record 28 a hold buffer drove
+270 um into lane 1's ``cmd_clear`` at 1.128 ns of slew at ss; with the
+buffer the top's sign-off reads no slew miss. The stage does not extract before it routes: with
 an extraction in the same session the detailed router refused 52 kept
 wires (DRT-1010) in a trial of record 21.
 

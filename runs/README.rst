@@ -107,6 +107,9 @@ Run    Level        Stage reached   WNS (ns)   TNS (ns)   Hold   Overflow DRC   
 27b    alder_cce    global route    +0.538     0          +0.086 0        n/r   not kept               27_antennas
 27c    alder_cce    detailed route  +0.424     0          +0.024 0        0     not kept               27_antennas
 27d    alder_cce    sign-off        +0.580     0          +0.078 0        0     300,498 own cells      27_antennas
+28a    alder_cce    ECO (build)     +0.428     0          +0.015 0        0     not kept               28_slew
+28b    alder_cce    sign-off        +0.580     0          +0.078 0        0     300,506 own cells      28_slew
+28c    both         flat timing     +0.131     0          +0.078 --       --    --                     28_slew
 ====== ============ =============== ========== ========== ====== ======== ===== ====================== =================
 
 n/r: not reached in that run. Runs 03a, 04a and 04b ran on RTL that
@@ -216,3 +219,10 @@ the route stage's extraction of the top's second build (the fourth reran
 only the ECO stage), whose hold at ff carries the 0.22 ns at the lane clock
 pins. Run 27d, of the fourth build, is SIGNOFF FAIL on one net's slew and
 rests on the SRAM's typical-only model.
+
+Runs 28a to 28c are the top's ECO and final stages again on run record
+27's routed top, with a buffer after a slew-missed net's driver that has no
+stronger size. Run 28a is the ECO stage's own extraction, whose hold at ff
+carries the 0.22 ns at the lane clock pins; run 28b, SIGNOFF PASS, rests on
+the SRAM's typical-only model, and run 28c is flat timing of record 27's
+lane and record 28's top, with hold read at ff.

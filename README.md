@@ -9,28 +9,29 @@ streamed out. It is built in sky130 (`sky130_fd_sc_hd`, eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` banks) at 82 MHz, hardened as four
 copies of the rotation lane `alder_lane` and the top `alder_cce`.
 
-![Routed top of release 1.4, run record 26](doc/figures/alder_cce_final_26.png)
+![Routed top of release 1.4, run record 28](doc/figures/alder_cce_final_28.png)
 
-**Release 1.4** RTL, layout of run record 27. Run record 26's layout
-passed sign-off, but measured on its merged GDS one net across lane 2's
-edge broke the kit's antenna rule: the crossbar gate on `xb_wr_data[94]`
-read 975 on met3 against 400. The lane's abstract LEF holds no metal and
-no gates, so neither the flow's `check_antennas` nor sign-off's antenna
-check counts the lane's metal on nets across its edge. Run record 27 puts
-a diode beside each lane input and each gate that a lane output drives
-(integration notes, section 5.2) and adds a check of the merged GDS that
-sees through the macros (`make check-gds-antenna`, integration notes,
-section 5.5). In that build (commits 20f90d1 to b386e07,
-from an empty `build/`), the lane is SIGNOFF PASS with record 26's
-figures and the GDS check passes on both levels; without its edge diodes
-the same top has 125 nets over the limit. The top is **SIGNOFF FAIL** on
-one item: the slew of one net, the hold buffer `hold15471` into
-`u_lane1/cmd_clear` with 12 antenna diodes, reads 1.128 ns against 1.0 at
-ss on 14 pins (pending row `alder_cce:electrical`). Its other 29 checks
-pass (setup +0.580 ns at ss, hold +0.078 ns at ff, estimates on the SRAM's
-typical-only model). Release 1.4 is therefore not signed off as built
-here, and the release runs were not run. The picture above is record 26's
-top; record 27's is in `runs/27_antennas.rst`.
+**Release 1.4** RTL, layout of run record 28: both levels are **SIGNOFF
+PASS**. Run record 26's layout passed sign-off, but measured on its
+merged GDS one net across lane 2's edge broke the kit's antenna rule: the
+crossbar gate on `xb_wr_data[94]` read 975 on met3 against 400. The
+lane's abstract LEF holds no metal and no gates, so neither the flow's
+`check_antennas` nor sign-off's antenna check counts the lane's metal on
+nets across its edge. Run record 27 puts a diode beside each lane input
+and each gate that a lane output drives (integration notes, section 5.2)
+and adds a check of the merged GDS that sees through the macros
+(`make check-gds-antenna`, integration notes, section 5.5); it rebuilt
+both levels from an empty `build/` (commits 20f90d1 to b386e07). Its top
+missed the slew limit on one net, a size-1 hold buffer driving 270 um
+into `u_lane1/cmd_clear`. Run record 28 (commit 35cbaba, the top's ECO
+stage and final stage again on record 27's routed top) puts a buffer
+after such a driver: the top is SIGNOFF PASS with setup +0.580 ns at ss
+and hold +0.078 ns at ff (estimates on the SRAM's typical-only model),
+the lane is record 27's SIGNOFF PASS, and the GDS check finds 0 nets over
+the limit on both levels (125 on the same top without its edge diodes,
+record 27).
+The release runs (`signoff run --release`) of both levels pass on this
+build (runs/28). The picture above is record 28's top.
 
 **Release 1.3** (commit 24075ac, run record 24) was the previous
 signed-off release. Its RTL has the four faults that release 1.4 fixes.
@@ -111,8 +112,8 @@ top's own traffic holds a lane's credits at most one cycle short of that
 Figures that rest on the SRAM's typical-only model are marked as
 estimates. "Sign-off" is the machine's `signoff run`. Rows that name
 runs/26 are record 26's build of release 1.4, signed off before the
-antenna fault was found; rows that name runs/27 are the rebuild with edge
-diodes.
+antenna fault was found; rows that name runs/27 and runs/28 are the
+rebuild with edge diodes, whose top record 28 finished.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -128,13 +129,13 @@ diodes.
 | Die | aspect at most 1.4, channels at most 40 um | 3,308.20 x 2,498.80 um (1.32), 8.27 mm2, 40 um | specification 10.2, floorplan check, sign-off goals runs/26 |
 | Layers | lane met1 to met4, top met1 to met5 | as planned | floorplan check, CI |
 | Lane setup / hold | 0 / 0 | +0.131 ns at ss / +0.100 ns at ff | sign-off, runs/26 |
-| Top setup / hold | 0 / 0 | +0.580 ns at ss / +0.078 ns at ff (estimate); record 26: +0.662 / +0.070 | sign-off, runs/27 |
-| Top slew at ss | at most 1.0 ns | 1.128 ns on 14 pins of one net: FAIL | sign-off, runs/27 |
-| Flat setup / hold | 0 / 0 | +0.131 ns at ss / +0.078 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/27 |
+| Top setup / hold | 0 / 0 | +0.580 ns at ss / +0.078 ns at ff (estimate); record 26: +0.662 / +0.070 | sign-off, runs/28 |
+| Top slew at ss | at most 1.0 ns | 0.839 ns, an SRAM address pin (record 27: 1.128 ns on one net, FAIL) | sign-off, runs/28 |
+| Flat setup / hold | 0 / 0 | +0.131 ns at ss / +0.078 ns at ff (estimate), func and shift at ss, tt and ff: PASS | `flow/run_flat.sh timing`, runs/28 |
 | Clock insertion | at most 6.0 ns at every flop and macro clock pin | 5.382 ns at ss (lane 1 flops), 2.987 ns at tt, 1.992 ns at ff: PASS | `flow/run_flat.sh insertion`, runs/26 |
-| Lane clock pins (release 1.2 target) | within 0.15 ns at every corner; worst flop at most 5.5 ns at ss | mean arrivals within 0.123 / 0.073 / 0.047 ns at ss / tt / ff; 5.350 ns (record 26: 0.044 / 0.034 / 0.024; 5.382 ns) | `flow/run_flat.sh insertion`, runs/27 |
+| Lane clock pins (release 1.2 target) | within 0.15 ns at every corner; worst flop at most 5.5 ns at ss | mean arrivals within 0.123 / 0.073 / 0.047 ns at ss / tt / ff; 5.350 ns (record 26: 0.044 / 0.034 / 0.024; 5.382 ns) | `flow/run_flat.sh insertion`, runs/28 |
 | IR drop | at most 1.5% | 0.0115% (lane), 0.043% (top, estimate) | sign-off, runs/26 |
-| Antenna ratios on the merged GDS, the lanes' and SRAMs' metal and gates included | the kit's technology LEF: side area at most 400 times the gate area without diffusion, more with it (piecewise linear) | lane 0 and top 0 nets over the limit (top: 125 with its edge diodes removed) | `make check-gds-antenna`, runs/27 |
+| Antenna ratios on the merged GDS, the lanes' and SRAMs' metal and gates included | the kit's technology LEF: side area at most 400 times the gate area without diffusion, more with it (piecewise linear) | lane 0 and top 0 nets over the limit (record 27's top: 125 with its edge diodes removed) | `make check-gds-antenna`, runs/28, runs/27 |
 | Scan chains | ten, shift without error | PASS on the final netlists; traced on the placed databases of both levels, the top's wiring to the lanes too | `tests/scan` runs/26, floorplan check |
 
 The counts are far above the plan's estimates of 17,000 cells a lane and
@@ -155,11 +156,14 @@ Closed:
   fixes (run record 25).
 - Antennas across the lanes' edges: a diode beside each lane input and
   each gate that a lane output drives, checked in the top's ECO stage, and
-  a GDS antenna check with its test layouts; on record 27's build the
-  check passes on both levels and finds 125 nets over the limit on the top
-  without its edge diodes (runs/27). Flat timing, clock insertion, scan
-  shift, bank latency, reset and register file checks pass on record 27's
-  final netlists.
+  a GDS antenna check with its test layouts; on record 28's build the
+  check passes on both levels, and it finds 125 nets over the limit on
+  record 27's top without its edge diodes (runs/27). Flat timing, clock
+  insertion, scan shift, bank latency, reset and register file checks pass
+  on record 28's final netlists.
+- Release 1.4's lane (record 27) and top (record 28) with edge diodes:
+  SIGNOFF PASS. The top's ECO stage puts a buffer after a slew-missed
+  net's driver that has no stronger size (runs/28).
 - Release 1.4's lane and top of record 26: every sign-off check passes
   (runs/26), and the release runs of both levels pass. Release 1.3's lane, release 1.2's top and
   the ECO'd top passed before it (runs/24).
@@ -188,11 +192,6 @@ Closed:
   (Tests, section 4.7).
 
 Open:
-- The top of run record 27 is SIGNOFF FAIL on the slew of `net15471`
-  (1.128 ns against 1.0 at ss, 14 pins): the hold buffer `hold15471`
-  (`dlygate4sd3_1`, no stronger size) drives `u_lane1/cmd_clear` over a
-  net with 12 antenna diodes, and the top's ECO stage's reroute left it
-  over. The release runs were not run on this build.
 - Record 26's layout breaks the kit's antenna rule on a net across lane
   2's edge (975 on met3 against 400, measured on its GDS outside this
   project's runs); that measurement was not repeated here. The project's
