@@ -122,6 +122,12 @@ After the top's sign-off, the release runs (``signoff run --release``,
 
 The lane's release run is on record 27's lane, unchanged here.
 
+The continuous integration's check of 2c34949 (``.ci/run`` in a clean
+clone with an empty HOME) passed in 17 minutes, with no other run on the
+machine, with ``test_gds_antenna``, ``test_edge_diodes`` and the floorplan
+check's fault test (26 passed, 0 failed). The commits after it change only
+the documents.
+
 5 Open
 ======
 

@@ -207,9 +207,11 @@ Open:
   The run `test=edges` takes about 11.6 s, most of it in 18 complete runs
   around the end word. The runs were not shortened.
 - The continuous integration took 48 minutes in a clean checkout of
-  a567f61 (record 26, section 3), beside the release runs, over the 20
-  minutes it aims at: the top's placement runs in it for the floorplan
-  check and its fault test, and the top's mutants run the longer bench.
+  a567f61 (record 26, section 3), beside the release runs, and 29 minutes
+  beside the top's sign-off (record 27), over the 20 minutes it aims at;
+  alone on the machine it took 17 minutes on 2c34949 (record 28). The
+  top's placement runs in it for the floorplan check and its fault test,
+  and the top's mutants run the longer bench.
 - Four vectors in the triangle rest on the deadlock argument of the
   specification, section 6.2, which is derived from the RTL and not
   proved; the bench's runs with a full-rate source and the lane unit bench
